@@ -1,0 +1,158 @@
+// Receive-event pin registers and BB_SC credit recovery of one port.
+module fctx_recovery (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic [1:0]  rx_rrdy,
+  input  logic [1:0]  rx_bbscr,
+  input  logic [1:0]  rx_bbscs,
+  input  logic [1:0]  rx_frame,
+  input  logic        rx_rdy_req,
+  input  logic        link_init,
+  input  logic [3:0]  bb_sc_n,
+  output logic        link_up,
+  output logic [1:0]  rrdy_count,        // received R_RDYs this cycle
+  output logic        rdy_request,       // one R_RDY to send
+  output logic [15:0] credit_recovered,  // lost BB credits returned this cycle
+  output logic [15:0] rrdy_recovered     // extra R_RDYs owed this cycle
+);
+
+  logic [1:0]  rrdy_pin_q;
+  logic [1:0]  bbscr_pin_q;
+  logic [1:0]  bbscs_pin_q;
+  logic [1:0]  frame_pin_q;
+  logic        rdy_req_pin_q;
+  logic        link_up_q;
+  logic [14:0] mask;
+  logic [1:0]  rrdy_event;
+  logic [1:0]  bbscr_event;
+  logic [1:0]  bbscs_event;
+  logic [1:0]  frame_event;
+  logic [14:0] rrdy_first;
+  logic [14:0] rrdy_second;
+  logic [14:0] rrdy_count_next;
+  logic [14:0] frame_first;
+  logic [14:0] frame_second;
+  logic [14:0] frame_count_next;
+  logic [14:0] rrdy_count_q;
+  logic [14:0] frame_count_q;
+  logic [14:0] rrdy_first_q;
+  logic [14:0] rrdy_second_q;
+  logic [14:0] frame_first_q;
+  logic [14:0] frame_second_q;
+  logic [1:0]  bbscr_take_q;
+  logic [1:0]  bbscs_take_q;
+  logic [14:0] credit_first_q;
+  logic [14:0] credit_second_q;
+  logic [14:0] extra_first_q;
+  logic [14:0] extra_second_q;
+  logic [15:0] credit_recovered_q;
+  logic [15:0] rrdy_recovered_q;
+
+  // PIN REGISTERS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rrdy_pin_q <= 2'b00;
+      bbscr_pin_q <= 2'b00;
+      bbscs_pin_q <= 2'b00;
+      frame_pin_q <= 2'b00;
+      rdy_req_pin_q <= 1'b0;
+    end else begin
+      rrdy_pin_q <= rx_rrdy;
+      bbscr_pin_q <= rx_bbscr;
+      bbscs_pin_q <= rx_bbscs;
+      frame_pin_q <= rx_frame;
+      rdy_req_pin_q <= rx_rdy_req;
+    end
+  end
+
+  // LINK STATE
+  // Events are dropped until LINK_INIT, and in its own cycle, because the
+  // write wins over the data path's update of the same counts.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_up_q <= 1'b0;
+    end else if (link_init) begin
+      link_up_q <= 1'b1;
+    end
+  end
+
+  assign rrdy_event = link_up_q ? rrdy_pin_q : 2'b00;
+  assign bbscr_event = link_up_q ? bbscr_pin_q : 2'b00;
+  assign bbscs_event = link_up_q ? bbscs_pin_q : 2'b00;
+  assign frame_event = link_up_q ? frame_pin_q : 2'b00;
+
+  assign link_up = link_up_q;
+  assign rrdy_count = {1'b0, rrdy_event[1]} + {1'b0, rrdy_event[0]};
+  assign rdy_request = link_up_q & rdy_req_pin_q;
+
+  // WINDOW COUNTS
+  // Counts are modulo 2^N, so N = 0 keeps them at zero and returns nothing.
+  // Bit 1 is the first transmission word of the line word.
+  assign mask = 15'h7FFF >> (4'd15 - bb_sc_n);
+
+  assign rrdy_first = (rrdy_count_q + {14'd0, rrdy_event[1]}) & mask;
+  assign rrdy_second = ((bbscr_event[1] ? 15'd0 : rrdy_first) + {14'd0, rrdy_event[0]}) & mask;
+  assign rrdy_count_next = bbscr_event[0] ? 15'd0 : rrdy_second;
+
+  assign frame_first = (frame_count_q + {14'd0, frame_event[1]}) & mask;
+  assign frame_second = ((bbscs_event[1] ? 15'd0 : frame_first) + {14'd0, frame_event[0]}) & mask;
+  assign frame_count_next = bbscs_event[0] ? 15'd0 : frame_second;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rrdy_count_q <= 15'd0;
+      frame_count_q <= 15'd0;
+      bbscr_take_q <= 2'b00;
+      bbscs_take_q <= 2'b00;
+    end else if (link_init) begin
+      rrdy_count_q <= 15'd0;
+      frame_count_q <= 15'd0;
+      bbscr_take_q <= 2'b00;
+      bbscs_take_q <= 2'b00;
+    end else begin
+      rrdy_count_q <= rrdy_count_next;
+      frame_count_q <= frame_count_next;
+      bbscr_take_q <= bbscr_event;
+      bbscs_take_q <= bbscs_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rrdy_first_q <= rrdy_first;
+    rrdy_second_q <= rrdy_second;
+    frame_first_q <= frame_first;
+    frame_second_q <= frame_second;
+  end
+
+  // RECOVERED AMOUNTS
+  // Each BB_SCr returns (2^N - count) mod 2^N and each BB_SCs owes as many
+  // R_RDYs. Negation and sum take a stage each to stay within the cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_first_q <= 15'd0;
+      credit_second_q <= 15'd0;
+      extra_first_q <= 15'd0;
+      extra_second_q <= 15'd0;
+      credit_recovered_q <= 16'd0;
+      rrdy_recovered_q <= 16'd0;
+    end else if (link_init) begin
+      credit_first_q <= 15'd0;
+      credit_second_q <= 15'd0;
+      extra_first_q <= 15'd0;
+      extra_second_q <= 15'd0;
+      credit_recovered_q <= 16'd0;
+      rrdy_recovered_q <= 16'd0;
+    end else begin
+      credit_first_q <= bbscr_take_q[1] ? (15'd0 - rrdy_first_q) & mask : 15'd0;
+      credit_second_q <= bbscr_take_q[0] ? (15'd0 - rrdy_second_q) & mask : 15'd0;
+      extra_first_q <= bbscs_take_q[1] ? (15'd0 - frame_first_q) & mask : 15'd0;
+      extra_second_q <= bbscs_take_q[0] ? (15'd0 - frame_second_q) & mask : 15'd0;
+      credit_recovered_q <= {1'b0, credit_first_q} + {1'b0, credit_second_q};
+      rrdy_recovered_q <= {1'b0, extra_first_q} + {1'b0, extra_second_q};
+    end
+  end
+
+  assign credit_recovered = credit_recovered_q;
+  assign rrdy_recovered = rrdy_recovered_q;
+
+endmodule
