@@ -1,0 +1,262 @@
+Test
+====
+
+The block has full scan with one set of chains per domain. In shift every
+scan flop runs on tclk. In capture the fclk and lclk domains get one launch
+and one capture pulse at their functional period from their clock
+controllers, ``u_occ_fclk`` and ``u_occ_lclk``, one domain per pattern. The
+mclk domain has no controller and captures on tclk.
+
+In ``test_mode`` the reset synchronizers pass ``frst_n``, ``lrst_n`` and
+``mrst_n`` straight to their domains, so the tester drives the resets
+directly.
+
+Clock controllers
+-----------------
+
+Each controller (``fctx_occ``) sits next to its clock pin. Its clock path is
+one pulse gate on the functional clock (``u_pulse_gate``, an ICGx1 behind
+``fctx_clock_gate``) and one mux to tclk (``u_clock_mux``, ``fctx_clock_mux``).
+The mux is built from an INVx1 and an AO22x2 in SLVT, instantiated by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``clk``
+     - in
+     - functional clock pin (``fclk`` or ``lclk``)
+   * - ``tclk``
+     - in
+     - test clock
+   * - ``test_mode``
+     - in
+     - holds the pulse gate open while low
+   * - ``scan_en``
+     - in
+     - selects tclk at the mux while ``test_mode`` is high; its fall starts
+       the capture pulses
+   * - ``occ_enable``
+     - in
+     - this controller's bit of ``test_occ_en``
+   * - ``clk_out``
+     - out
+     - root of the domain's clock tree
+
+The gate enable is ``~test_mode | gate_open_q`` and the mux select is
+``test_mode & scan_en``, so in functional mode ``clk_out`` is the functional
+clock through the open gate. The gate's test enable is tied low. With
+``scan_en`` on it, the gate would still be open when ``scan_en`` falls and a
+high functional clock would reach ``clk_out`` at the switch.
+
+The select has no synchronizer, so a stopped tclk cannot hang the switch.
+The mux is glitch-free only because the tester sequence changes ``scan_en``
+while tclk is low and the pulse gate is closed, so that both mux inputs are
+low.
+
+Capture pulses
+~~~~~~~~~~~~~~
+
+``scan_en`` is synchronized into the functional domain by ``fctx_sync``
+(``u_scan_en_sync``), clocked by the raw clock pin. ``armed_q`` holds the
+synchronized value of the previous cycle. When the synchronized ``scan_en``
+falls while ``armed_q`` is high and ``occ_enable`` is set, ``launch_q`` and
+``gate_open_q`` rise. ``gate_open_q`` stays high for two cycles, so the gate
+passes exactly two rising edges, then stays closed until ``scan_en`` has risen
+and fallen again. With ``occ_enable`` low the gate stays closed.
+
+Counting rising edges of the functional clock after ``scan_en`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 1
+     - ``sync_meta_q`` takes the low ``scan_en`` (edge 2 if the first sample
+       misses setup or resolves late)
+   * - 2
+     - ``sync_out_q`` falls, the start condition is true
+   * - 3
+     - ``launch_q`` and ``gate_open_q`` rise, the gate latch opens in the low
+       phase
+   * - 4
+     - launch pulse at ``clk_out``
+   * - 5
+     - capture pulse at ``clk_out``, ``gate_open_q`` falls
+   * - 5.5
+     - the gate latch takes the low enable, the gate is closed
+
+``scan_en`` can fall up to one period before edge 1, and a late sample adds
+one more, so the capture pulse ends at most 6.5 functional cycles after
+``scan_en`` falls. We give the tester a minimum capture wait of 8 cycles of
+the enabled clock (8.0 ns for fclk, 8.9 ns for lclk), which leaves 1.5
+cycles of margin and is still shorter than one tclk period.
+
+Start state
+~~~~~~~~~~~
+
+The controller's five flops have no reset and are not scanned, so they come
+up in any state. They do not matter in functional mode, where the gate is
+open and the mux selects the clock pin. Four edges of the functional clock
+with ``scan_en`` high bring them to the idle state (both synchronizer stages
+and ``armed_q`` high, ``launch_q`` and ``gate_open_q`` low). The functional
+clocks must therefore run during shift, which gives far more than four edges,
+since one tclk period is nine or ten functional cycles.
+
+Tester sequence
+---------------
+
+1. Enter test mode with tclk low and either the functional clocks stopped
+   low or the block in reset (``frst_n``, ``lrst_n`` and ``mrst_n`` low):
+   set ``test_mode`` and ``scan_en`` high.
+2. Start ``fclk`` and ``lclk`` at their functional periods and keep them
+   running until test mode is left.
+3. Shift with ``scan_en`` high and tclk pulses at 10 ns. Set
+   ``test_occ_en`` for the next capture during shift, with at most one bit
+   high (bit 0 fclk, bit 1 lclk). It must not change after the last shift
+   pulse.
+4. Before capture, hold tclk low, then take ``scan_en`` low.
+5. Wait at least 8 cycles of the enabled functional clock. The enabled
+   controller gives exactly one launch and one capture pulse, one functional
+   period apart. The other fast domain gets no pulse.
+6. With tclk low, take ``scan_en`` high. The pulse gate is closed by then.
+7. Shift out the result, and the next pattern in, as in step 3.
+8. Leave test mode as it was entered: tclk low, the functional clocks stopped
+   or the block in reset, then ``scan_en`` and ``test_mode`` low.
+
+The mclk domain's mux (``u_mclk_mux``) selects tclk whenever ``test_mode`` is
+high, so in capture the mclk flops capture on every tclk pulse that comes
+while ``scan_en`` is low. A pattern for the mclk domain keeps both
+``test_occ_en`` bits low and gives one tclk pulse between steps 4 and 6. If
+tclk keeps running through a fast-domain capture, the mclk flops capture too,
+and the pattern must expect or mask their state. Entering and leaving test
+mode switch ``u_mclk_mux``, which is why mclk must also be stopped, or the
+block in reset, at steps 1 and 8.
+
+Flops that are not scanned
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - reason
+   * - ``u_frst_sync``, ``u_lrst_sync``, ``u_mrst_sync``: ``sync_meta_q``,
+       ``sync_out_q``
+     - 6
+     - The first stage samples an asynchronous pin, and a scan mux would add
+       delay to its resolution time. In ``test_mode`` the output is bypassed
+       to the pin, so nothing in capture depends on these flops.
+   * - ``u_occ_fclk``, ``u_occ_lclk``: ``u_scan_en_sync.sync_meta_q``,
+       ``u_scan_en_sync.sync_out_q``, ``armed_q``, ``launch_q``,
+       ``gate_open_q``
+     - 10
+     - They run on the raw functional clock, not on tclk, and must keep
+       their sequence through shift and capture to produce the pulses.
+
+Clock-controller simulation
+---------------------------
+
+``make occ-sim`` simulates both controllers with the kit's cell models
+(``tests/occ/fctx_occ_tb.sv``). The kit has Verilog only for its RVT cells,
+so the build copies the three cells with their SLVT names into
+``build/occ/``. The testbench powers up in test mode with the functional
+clocks stopped and the controllers' flops random (eight seeds), then runs
+patterns with ``scan_en`` falling at nine phases of the enabled clock, from
+1 ps after a rising edge to 1 ps before the next, each with tclk stopped
+during capture and with tclk running. Patterns with no controller enabled
+check that neither domain pulses. It waits exactly the minimum capture wait
+of 8 cycles, and ends with a check of functional mode.
+
+At ``clk_out`` it checks:
+
+- exactly two rising edges from the enabled clock between the fall and the
+  rise of ``scan_en``, one period apart, and no edge from the other domain
+- every high phase equal to the high phase of its source clock (500 ps,
+  553 ps or 5,000 ps) and every low phase at least half the functional
+  period, so that a truncated or runt pulse fails
+- every tclk pulse in shift present at both outputs
+- ``clk_out`` low at both switches of the mux
+
+The run on Verilator with seed 1 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enabled
+     - period (ps)
+     - tclk in capture
+     - patterns
+     - correct pulse pairs
+     - launch to capture (ps)
+     - errors
+   * - fclk
+     - 1,000
+     - stopped
+     - 9
+     - 9
+     - 1,000
+     - 0
+   * - fclk
+     - 1,000
+     - running
+     - 9
+     - 9
+     - 1,000
+     - 0
+   * - lclk
+     - 1,107
+     - stopped
+     - 9
+     - 9
+     - 1,107
+     - 0
+   * - lclk
+     - 1,107
+     - running
+     - 9
+     - 9
+     - 1,107
+     - 0
+   * - none
+     -
+     - stopped
+     - 2
+     - 0
+     -
+     - 0
+   * - none
+     -
+     - running
+     - 2
+     - 0
+     -
+     - 0
+
+All 124 tclk pulses in shift reached both outputs, and the narrowest phases
+at ``clk_out`` were 500 ps (fclk) and 553 ps (lclk). The capture pulse ended
+at most 5.5 cycles after ``scan_en`` fell, since the zero-delay simulation
+has no late synchronizer sample. Seeds 2 to 8 passed as well.
+
+``make occ-faults`` plants three faults, kept in ``tests/cases/occ/``, and
+passes only if each one fails the simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted as
+     - first failure seen
+   * - ``three_pulses``: gate open for three cycles
+     - patch to a copy of ``fctx_occ``
+     - fclk gave 6 edges in capture, expected 4
+   * - ``gate_test_enable``: ``scan_en`` on the pulse gate's test enable
+     - patch to a copy of ``fctx_occ``
+     - 6 edges in capture and runt pulses down to 62 ps
+   * - ``tclk_high_switch``: ``scan_en`` rises once while tclk is high
+     - testbench plusarg
+     - a tclk pulse of 2,500 ps at ``clk_out``, expected 5,000 ps
