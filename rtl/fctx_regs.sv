@@ -216,8 +216,6 @@ module fctx_regs (
   assign resend_done = (step_q == (line_q ? LINE_STEPS : FABRIC_STEPS));
 
   always_comb begin
-    resend_offset = CONFIGURED_OFFSET;
-    resend_data = 12'd0;
     if (line_q) begin
       case (step_q)
         3'd0: begin
@@ -241,6 +239,8 @@ module fctx_regs (
           resend_data = {4'd0, cut_threshold_q[port_q][2]};
         end
         default: begin
+          resend_offset = CONFIGURED_OFFSET;
+          resend_data = 12'd0;
         end
       endcase
     end else begin
@@ -258,6 +258,8 @@ module fctx_regs (
           resend_data = {4'd0, fill_threshold_q[port_q][2]};
         end
         default: begin
+          resend_offset = CONFIGURED_OFFSET;
+          resend_data = 12'd0;
         end
       endcase
     end
