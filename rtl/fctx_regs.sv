@@ -2,8 +2,8 @@
 module fctx_regs (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             fclk_reset_n,        // fclk domain, synchronized there
-  input  logic             lclk_reset_n,        // lclk domain, synchronized there
+  input  logic             fclk_up,             // fclk domain out of reset
+  input  logic             lclk_up,             // lclk domain out of reset
   input  logic             reg_req,
   input  logic             reg_we,
   input  logic [9:0]       reg_addr,
@@ -135,7 +135,7 @@ module fctx_regs (
   ) u_fabric_up_sync (
     .clk      (clk),
     .rst_n    (reset_n),
-    .data_in  (fclk_reset_n),
+    .data_in  (fclk_up),
     .data_out (fabric_up)
   );
 
@@ -144,7 +144,7 @@ module fctx_regs (
   ) u_line_up_sync (
     .clk      (clk),
     .rst_n    (reset_n),
-    .data_in  (lclk_reset_n),
+    .data_in  (lclk_up),
     .data_out (line_up)
   );
 

@@ -97,6 +97,8 @@ module fctx_top #(
   logic             fclk_reset_n;
   logic             lclk_reset_n;
   logic             mclk_reset_n;
+  logic             fclk_up_xd_q;
+  logic             lclk_up_xd_q;
   logic [3:0]       fcfg_req;
   logic [3:0]       lcfg_req;
   logic             cfg_we;
@@ -158,6 +160,25 @@ module fctx_top #(
     .test_mode  (test_mode),
     .rst_sync_n (mclk_reset_n)
   );
+
+  // DOMAIN STATUS
+  // Each fast domain tells the register block that it is out of reset by a
+  // level from a flop of its own, so the crossing starts at a named register.
+  always_ff @(posedge fclk_root) begin
+    if (!fclk_reset_n) begin
+      fclk_up_xd_q <= 1'b0;
+    end else begin
+      fclk_up_xd_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge lclk_root) begin
+    if (!lclk_reset_n) begin
+      lclk_up_xd_q <= 1'b0;
+    end else begin
+      lclk_up_xd_q <= 1'b1;
+    end
+  end
 
   // PORT SLICES
   fctx_port #(
@@ -328,8 +349,8 @@ module fctx_top #(
   fctx_regs u_regs (
     .clk             (mclk_root),
     .reset_n         (mclk_reset_n),
-    .fclk_reset_n    (fclk_reset_n),
-    .lclk_reset_n    (lclk_reset_n),
+    .fclk_up         (fclk_up_xd_q),
+    .lclk_up         (lclk_up_xd_q),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
