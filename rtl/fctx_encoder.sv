@@ -59,6 +59,7 @@ module fctx_encoder (
   logic [1:0]  own_q;
   logic        end_q;
   logic        abort_q;
+  logic [1:0]  popped_q;
 
   logic        head_valid;
   logic        head_flush;
@@ -96,7 +97,9 @@ module fctx_encoder (
   assign discard_take = (state_q == DISCARD) & head_valid & ~head_flush;
   assign line_pop = (take | discard_take) ? class_q : 3'b000;
 
-  assign ready = (state_q == IDLE) & ~|own_q;
+  // The queue's eligibility is registered, so it describes the next head
+  // frame only two cycles after the last pop. Until then no grant is taken.
+  assign ready = (state_q == IDLE) & ~|own_q & ~|popped_q;
 
   // DELIMITERS
   always_comb begin
@@ -143,6 +146,14 @@ module fctx_encoder (
   end
 
   // FRAME STATE
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      popped_q <= 2'b00;
+    end else begin
+      popped_q <= {popped_q[0], |line_pop};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q <= IDLE;

@@ -43,7 +43,6 @@ module fctx_port #(
   // FABRIC SIDE SIGNALS
   logic [2:0]       queue_open;
   logic [2:0][2:0]  queue_space;
-  logic [2:0]       write_reserve;
   logic [2:0]       write_valid;
   logic [63:0]      write_data;
   logic             write_sof;
@@ -115,7 +114,6 @@ module fctx_port #(
     .fab_ready     (fab_ready),
     .queue_open    (queue_open),
     .queue_space   (queue_space),
-    .write_reserve (write_reserve),
     .write_valid   (write_valid),
     .write_data    (write_data),
     .write_sof     (write_sof),
@@ -132,7 +130,6 @@ module fctx_port #(
     .fabric_reset_n    (fclk_reset_n),
     .fabric_configured (fcfg_configured),
     .fill_threshold    (fill_threshold_f),
-    .write_reserve     (write_reserve[0]),
     .write_valid       (write_valid[0]),
     .write_data        (write_data),
     .write_sof         (write_sof),
@@ -163,7 +160,6 @@ module fctx_port #(
     .fabric_reset_n    (fclk_reset_n),
     .fabric_configured (fcfg_configured),
     .fill_threshold    (fill_threshold_c2),
-    .write_reserve     (write_reserve[1]),
     .write_valid       (write_valid[1]),
     .write_data        (write_data),
     .write_sof         (write_sof),
@@ -194,7 +190,6 @@ module fctx_port #(
     .fabric_reset_n    (fclk_reset_n),
     .fabric_configured (fcfg_configured),
     .fill_threshold    (fill_threshold_c3),
-    .write_reserve     (write_reserve[2]),
     .write_valid       (write_valid[2]),
     .write_data        (write_data),
     .write_sof         (write_sof),

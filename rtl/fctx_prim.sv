@@ -43,7 +43,7 @@ module fctx_prim (
   logic [1:0]  skid_ctrl_q;
   logic        skid_valid_q;
 
-  logic [14:0] mask;
+  logic [14:0] mask_q;
   logic        bb_sc_on;
   logic        owed_any;
   logic [1:0]  slots;
@@ -101,8 +101,7 @@ module fctx_prim (
   // IDLE IDLE. Owed signals hold the SOF back by whole words only while the
   // last word was full of them, so a request that arrives after the gap had
   // a free slot waits for the next gap instead of lengthening this one.
-  assign mask = 15'h7FFF >> (4'd15 - bb_sc_n);
-  assign bb_sc_on = |bb_sc_n;
+  assign bb_sc_on = |mask_q;
   assign owed_any = bbscs_due_q | bbscr_due_q | (|owed_q);
   assign sof_allowed = gap_q[1] & ~(full_q & owed_any);
 
@@ -120,6 +119,16 @@ module fctx_prim (
     end
   end
 
+  // BB_SC WINDOW
+  // The modulus mask is registered to keep its decode out of the slot logic.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mask_q <= 15'd0;
+    end else begin
+      mask_q <= 15'h7FFF >> (4'd15 - bb_sc_n);
+    end
+  end
+
   // SLOTS
   // Upper half first. BB_SCr follows the R_RDY that completes its count,
   // BB_SCs goes first in a gap, then R_RDYs.
@@ -134,8 +143,8 @@ module fctx_prim (
   end
 
   assign second_slot = (slots == 2'd2);
-  assign rrdy_wrap_first = bb_sc_on & ((rrdy_sent_q & mask) == mask);
-  assign rrdy_wrap_second = bb_sc_on & (((rrdy_sent_q + 15'd1) & mask) == mask);
+  assign rrdy_wrap_first = bb_sc_on & ((rrdy_sent_q & mask_q) == mask_q);
+  assign rrdy_wrap_second = bb_sc_on & (((rrdy_sent_q + 15'd1) & mask_q) == mask_q);
 
   always_comb begin
     if (slots == 2'd0) begin
@@ -183,13 +192,13 @@ module fctx_prim (
 
   assign bbscs_due_next = bbscs_after_first & (fill_second != FILL_BBSCS);
 
-  assign rrdy_sent_next = (rrdy_sent_q + {13'd0, rrdy_sends}) & mask;
+  assign rrdy_sent_next = (rrdy_sent_q + {13'd0, rrdy_sends}) & mask_q;
 
   // OWED SIGNALS
   // The R_RDY count saturates at 65,535, far above any buffer count, so it
   // can't wrap to a small value.
   assign owed_sum = {1'b0, owed_q} - {15'd0, rrdy_sends & {2{advance}}} + {16'd0, rdy_request} + {1'b0, rrdy_recovered};
-  assign frame_wrap = bb_sc_on & ((frames_sent_q & mask) == mask);
+  assign frame_wrap = bb_sc_on & ((frames_sent_q & mask_q) == mask_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -210,7 +219,7 @@ module fctx_prim (
         rrdy_sent_q <= rrdy_sent_next;
         bbscr_due_q <= bbscr_due_next;
         if (start) begin
-          frames_sent_q <= (frames_sent_q + 15'd1) & mask;
+          frames_sent_q <= (frames_sent_q + 15'd1) & mask_q;
           bbscs_due_q <= frame_wrap | bbscs_due_next;
         end else begin
           bbscs_due_q <= bbscs_due_next;

@@ -22,7 +22,7 @@ module fctx_recovery (
   logic [1:0]  frame_pin_q;
   logic        rdy_req_pin_q;
   logic        link_up_q;
-  logic [14:0] mask;
+  logic [14:0] mask_q;
   logic [1:0]  rrdy_event;
   logic [1:0]  bbscr_event;
   logic [1:0]  bbscs_event;
@@ -88,14 +88,20 @@ module fctx_recovery (
   // WINDOW COUNTS
   // Counts are modulo 2^N, so N = 0 keeps them at zero and returns nothing.
   // Bit 1 is the first transmission word of the line word.
-  assign mask = 15'h7FFF >> (4'd15 - bb_sc_n);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mask_q <= 15'd0;
+    end else begin
+      mask_q <= 15'h7FFF >> (4'd15 - bb_sc_n);
+    end
+  end
 
-  assign rrdy_first = (rrdy_count_q + {14'd0, rrdy_event[1]}) & mask;
-  assign rrdy_second = ((bbscr_event[1] ? 15'd0 : rrdy_first) + {14'd0, rrdy_event[0]}) & mask;
+  assign rrdy_first = (rrdy_count_q + {14'd0, rrdy_event[1]}) & mask_q;
+  assign rrdy_second = ((bbscr_event[1] ? 15'd0 : rrdy_first) + {14'd0, rrdy_event[0]}) & mask_q;
   assign rrdy_count_next = bbscr_event[0] ? 15'd0 : rrdy_second;
 
-  assign frame_first = (frame_count_q + {14'd0, frame_event[1]}) & mask;
-  assign frame_second = ((bbscs_event[1] ? 15'd0 : frame_first) + {14'd0, frame_event[0]}) & mask;
+  assign frame_first = (frame_count_q + {14'd0, frame_event[1]}) & mask_q;
+  assign frame_second = ((bbscs_event[1] ? 15'd0 : frame_first) + {14'd0, frame_event[0]}) & mask_q;
   assign frame_count_next = bbscs_event[0] ? 15'd0 : frame_second;
 
   always_ff @(posedge clk) begin
@@ -143,10 +149,10 @@ module fctx_recovery (
       credit_recovered_q <= 16'd0;
       rrdy_recovered_q <= 16'd0;
     end else begin
-      credit_first_q <= bbscr_take_q[1] ? (15'd0 - rrdy_first_q) & mask : 15'd0;
-      credit_second_q <= bbscr_take_q[0] ? (15'd0 - rrdy_second_q) & mask : 15'd0;
-      extra_first_q <= bbscs_take_q[1] ? (15'd0 - frame_first_q) & mask : 15'd0;
-      extra_second_q <= bbscs_take_q[0] ? (15'd0 - frame_second_q) & mask : 15'd0;
+      credit_first_q <= bbscr_take_q[1] ? (15'd0 - rrdy_first_q) & mask_q : 15'd0;
+      credit_second_q <= bbscr_take_q[0] ? (15'd0 - rrdy_second_q) & mask_q : 15'd0;
+      extra_first_q <= bbscs_take_q[1] ? (15'd0 - frame_first_q) & mask_q : 15'd0;
+      extra_second_q <= bbscs_take_q[0] ? (15'd0 - frame_second_q) & mask_q : 15'd0;
       credit_recovered_q <= {1'b0, credit_first_q} + {1'b0, credit_second_q};
       rrdy_recovered_q <= {1'b0, extra_first_q} + {1'b0, extra_second_q};
     end
