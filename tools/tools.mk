@@ -1,0 +1,43 @@
+# SYNTHESIS
+# Slow-corner libraries of every threshold flavour; the first read sets the
+# units and the macro's view comes last.
+SYNTH_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+SYNTH_VT ?= LVT RVT SLVT
+SYNTH_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBS = $(foreach vt,$(SYNTH_VT), \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(SYNTH_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(SYNTH_LIB_DIR)/fakeregfile_128x64.lib
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# The caller gives the netlist's folder.
+synth_command = SYNTH_TOP='$(TOP)' \
+  SYNTH_FILES='$(RTL_FILES)' \
+  SYNTH_INCLUDES='$(RTL_INCLUDES)' \
+  SYNTH_DEFINES='$(RTL_DEFINES)' \
+  SYNTH_SDC='$(FCTX_SDC)' \
+  SYNTH_SDC_DIR='$(SDC_HELPER_DIR)' \
+  SYNTH_LIBS='$(strip $(SYNTH_LIBS))' \
+  SYNTH_TECH_LEF='$(TECH_LEF)' \
+  SYNTH_LEFS='$(CELL_LEFS) $(MACRO_LEF)' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+  SYNTH_KEEP_MODULES='$(KEEP_MODULES)' \
+  SYNTH_EFFORT='$(SYNTH_EFFORT)' \
+  SYNTH_THREADS='$(SYNTH_THREADS)' \
+  SYNTH_OUT_DIR='$(1)' \
+  gatesyn tools/synth.tcl
+
+# LAYOUT
+# The stock flow runs on the layout tool, which takes OpenROAD's commands.
+LAYOUT_EXE = /usr/local/bin/laypnr
+layout_command = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1)
+
+# PICTURES AND OWN CHECKS (OpenROAD)
+openroad_command = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $(1)
+
+# EQUIVALENCE
+EQUIV_EXE = eqcheck
