@@ -1,0 +1,120 @@
+# Tool commands and their settings stand in tools/tools.mk.
+
+TOP := fctx_top
+BUILD := build/fctx
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+KEEP_MODULES := fctx_port
+LAYOUT_THREADS := 8
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad FORCE
+all: place
+
+# DESIGN SOURCES
+# RTL files and the flow's constraints are read from design.json.
+DESIGN_JSON ?= design.json
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d$(1) or []))' 2>/dev/null)
+RTL_FILES ?= $(call design_list,["files"])
+RTL_INCLUDES ?= $(call design_list,["inc"])
+RTL_DEFINES ?= $(call design_list,.get("defines"))
+FCTX_SDC ?= $(or $(firstword $(call design_list,["flow"]["sdc"])),constraints/fctx.sdc)
+SDC_HELPER_DIR ?= /opt/signoff
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the hash of its inputs and settings
+# changes, so a stage is redone on new content and not on new dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: $(DESIGN_JSON) is missing or lists none."; exit 1; }
+	$(call stamp,$(RTL_FILES) $(FCTX_SDC) tools/synth.tcl tools/tools.mk,$(TOP) $(RTL_INCLUDES) $(RTL_DEFINES) $(KEEP_MODULES))
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha
+	@echo "Synthesis of $(TOP) into $(SYNTH_DIR)"
+	@$(call synth_command,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@cat $(SYNTH_DIR)/cell_counts.txt
+
+# LAYOUT THROUGH PLACEMENT
+# The stock flow runs each stage from the hooks and settings in flow/. It is
+# started on its do- targets only, since the stamps above decide what is redone.
+ORFS_WORK := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/fctx/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_WORK) \
+  FCTX_SDC=$(abspath $(FCTX_SDC)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
+LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
+
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl \
+  flow/pdn.tcl flow/scan_cells.tcl flow/scan_swap.tcl tools/tools.mk
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(FCTX_SDC) $(FLOORPLAN_INPUTS),)
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FCTX_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+
+PLACE_DIR := $(BUILD)/place
+PLACE_INPUTS := flow/scan_stitch.tcl flow/export.tcl flow/picture.tcl
+
+place: $(PLACE_DIR)/$(TOP).def
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
+	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha $(PLACE_INPUTS),)
+
+$(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $(PLACE_DIR)/$(TOP).odb
+	cp $(ORFS_WORK)/reports/asap7/fctx/base/scan_chains.rpt $(PLACE_DIR)/
+	@echo "Writing $@, the cell counts and the picture"
+	@FCTX_ODB=$(PLACE_DIR)/$(TOP).odb FCTX_DEF=$@.new FCTX_COUNTS=$(PLACE_DIR)/cell_counts.txt \
+	  $(call layout_command,flow/export.tcl) > $(PLACE_DIR)/export.log 2>&1
+	@FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$@.new FCTX_IMAGE=$(PLACE_DIR)/$(TOP).png \
+	  $(call openroad_command,flow/picture.tcl) > $(PLACE_DIR)/picture.log 2>&1
+	@mv $@.new $@
+	@echo "Synthesis:" && cat $(SYNTH_DIR)/cell_counts.txt
+	@echo "Placement:" && cat $(PLACE_DIR)/cell_counts.txt
+
+# FLOORPLAN AND SCAN CHECK
+check_command = FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$(1) FCTX_CONFIG=$(2) \
+  $(call openroad_command,scripts/check_floorplan.tcl)
+
+check-floorplan: $(PLACE_DIR)/$(TOP).def
+	@$(call check_command,$<,flow/config.mk) > $(PLACE_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|check_floorplan)' $(PLACE_DIR)/check_floorplan.log; \
+	  test $$status -eq 0 && grep -q '^check_floorplan: all checks passed' $(PLACE_DIR)/check_floorplan.log
+
+# The bad case must be rejected by the check's own findings, not by a crash.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@if $(call check_command,tests/cases/check_floorplan/bad.def,tests/cases/check_floorplan/bad_config.mk) \
+	    > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the bad case passed"; exit 1; \
+	else \
+	  grep -E '^(FAIL|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
+	  grep -q '^check_floorplan: [0-9]* failures' $(BUILD)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: the check did not run"; exit 1; }; \
+	  echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
+	fi

@@ -1,0 +1,63 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# DESIGN
+export DESIGN_NAME = fctx_top
+export DESIGN_NICKNAME = fctx
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export NUM_CORES ?= 8
+
+# The netlist and its constraints are put into the results folder by the
+# top-level Makefile, which hashes them; the flow's own synthesis is not run.
+export SDC_FILE = $(FCTX_SDC)
+
+# LIBRARIES AND CORNERS
+# Synthesis and the single-corner steps use the slow corner. Repair runs on
+# both, and the macro has one view, which serves both corners.
+export CORNER = WC
+MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS += $(MACRO_LEF)
+export ADDITIONAL_LIBS += $(MACRO_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+
+# Flops without a scan twin stay out, and the scan flops and clock gates are
+# placed only by the scan and RTL. The platform sets this list with a plain
+# assignment after this file is read.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# FLOORPLAN
+export FCTX_CORE_ASPECT = 1.6
+export FCTX_CORE_UTILIZATION = 0.53
+export FCTX_DIE_MARGIN = 2.16
+export FCTX_MACRO_CHANNEL = 20.52
+export FCTX_MACRO_WEST_SHIFT = 10.0
+export FCTX_MACRO_MASTER = fakeregfile_128x64
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7. M1 carries the cells' pins and rails, and M8 and
+# M9 carry only the supply straps that are the block's power pins.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# SCAN
+# Reset synchronizers and the clock controllers' own flops are not scanned.
+export FCTX_UNSCANNED = u_*rst_sync/* u_occ_*/*
+export FCTX_SCAN_MAX_LENGTH = 900
+export FCTX_CLOCK_ROOTS = fclk u_occ_fclk lclk u_occ_lclk mclk u_mclk_mux
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.58
+export SKIP_REPORT_METRICS = 1
