@@ -194,6 +194,13 @@ module fctx_encoder (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!((|grant) && !ready));
+      assert (!(|(line_pop & ~line_valid)));
+    end
+  end
+
   // OUTPUT WORD
   always_ff @(posedge clk) begin
     if (advance) begin

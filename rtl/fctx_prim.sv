@@ -53,7 +53,6 @@ module fctx_prim (
   fill_t       fill_first;
   fill_t       fill_second;
   logic        bbscr_after_first;
-  logic        bbscs_after_first;
   logic [15:0] owed_after_first;
   logic [1:0]  rrdy_sends;
   logic        bbscr_due_next;
@@ -96,11 +95,12 @@ module fctx_prim (
   assign pcs_ctrl = out_ctrl_q;
 
   // GAP
-  // gap_q counts the words after the EOF word, up to three. The SOF may
-  // follow once two have passed, because the word formed with the SOF is
-  // IDLE IDLE. Owed signals hold the SOF back by whole words only while the
-  // last word was full of them, so a request that arrives after the gap had
-  // a free slot waits for the next gap instead of lengthening this one.
+  // gap_q counts the words that followed the EOF word, up to three. The
+  // word shown while the encoder forms the SOF word is IDLE IDLE, so a SOF
+  // may be formed once two words have followed. Owed signals hold it back
+  // by whole words only while the last word was full of them: a request
+  // that arrives after the gap had a free slot waits for the next gap, so
+  // one R_RDY a frame never lengthens a gap.
   assign bb_sc_on = |mask_q;
   assign owed_any = bbscs_due_q | bbscr_due_q | (|owed_q);
   assign sof_allowed = gap_q[1] & ~(full_q & owed_any);
@@ -131,7 +131,8 @@ module fctx_prim (
 
   // SLOTS
   // Upper half first. BB_SCr follows the R_RDY that completes its count,
-  // BB_SCs goes first in a gap, then R_RDYs.
+  // BB_SCs goes first in a gap, then R_RDYs. A BB_SCs falls due only at a
+  // SOF, when no BB_SCr can be owed, so it always takes the first slot.
   always_comb begin
     if (start || word_own == 2'b11) begin
       slots = 2'd0;
@@ -161,7 +162,6 @@ module fctx_prim (
   end
 
   assign bbscr_after_first = (fill_first == FILL_BBSCR) ? 1'b0 : bbscr_due_q | ((fill_first == FILL_RRDY) & rrdy_wrap_first);
-  assign bbscs_after_first = bbscs_due_q & (fill_first != FILL_BBSCS);
   assign owed_after_first = owed_q - {15'd0, fill_first == FILL_RRDY};
 
   always_comb begin
@@ -169,8 +169,6 @@ module fctx_prim (
       fill_second = FILL_IDLE;
     end else if (bbscr_after_first) begin
       fill_second = FILL_BBSCR;
-    end else if (bbscs_after_first) begin
-      fill_second = FILL_BBSCS;
     end else if (|owed_after_first) begin
       fill_second = FILL_RRDY;
     end else begin
@@ -190,7 +188,7 @@ module fctx_prim (
     end
   end
 
-  assign bbscs_due_next = bbscs_after_first & (fill_second != FILL_BBSCS);
+  assign bbscs_due_next = bbscs_due_q & (fill_first != FILL_BBSCS);
 
   assign rrdy_sent_next = (rrdy_sent_q + {13'd0, rrdy_sends}) & mask_q;
 
@@ -228,6 +226,13 @@ module fctx_prim (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(bbscs_due_q && bbscr_due_q));
+      assert (!(advance && owed_q < {14'd0, rrdy_sends}));
+    end
+  end
+
   // LINE WORD
   always_comb begin
     case (fill_first)
@@ -241,7 +246,6 @@ module fctx_prim (
   always_comb begin
     case (fill_second)
       FILL_RRDY: fill_low = R_RDY;
-      FILL_BBSCS: fill_low = BB_SCS;
       FILL_BBSCR: fill_low = BB_SCR;
       default: fill_low = IDLE;
     endcase
