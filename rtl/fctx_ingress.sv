@@ -1,4 +1,4 @@
-// Fabric stream intake of one port: pin registers, skid buffer and class demultiplexer.
+// Fabric stream intake of one port: pin registers, skid entry and class demultiplexer.
 module fctx_ingress (
   input  logic                  clk,
   input  logic                  reset_n,
@@ -26,18 +26,20 @@ module fctx_ingress (
   output logic [1:0]            write_delim
 );
 
-  localparam int SKID_DEPTH = 2;
+  typedef struct packed {
+    logic [63:0] data;
+    logic        sof;
+    logic        eof;
+    logic        half;
+    logic [1:0]  delim;
+  } word_t;
 
-  logic        ready_q;
+  logic ready_q;
 
   // PIN REGISTERS
-  logic        pin_valid_q;
-  logic [63:0] pin_data_q;
-  logic        pin_sof_q;
-  logic        pin_eof_q;
-  logic        pin_half_q;
-  logic [1:0]  pin_class_q;
-  logic [1:0]  pin_delim_q;
+  logic       pin_valid_q;
+  word_t      pin_word_q;
+  logic [1:0] pin_class_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -48,27 +50,21 @@ module fctx_ingress (
   end
 
   always_ff @(posedge clk) begin
-    pin_data_q <= fab_data;
-    pin_sof_q <= fab_sof;
-    pin_eof_q <= fab_eof;
-    pin_half_q <= fab_half;
+    pin_word_q <= '{data: fab_data, sof: fab_sof, eof: fab_eof, half: fab_half, delim: fab_delim};
     pin_class_q <= fab_class;
-    pin_delim_q <= fab_delim;
   end
 
   // FRAME TRACKING
   logic       frame_open_q;
   logic [1:0] frame_class_q;
   logic [1:0] pin_class_code;
-  logic       pin_first;
   logic       frame_open_next;
   logic [1:0] frame_class_next;
 
   // Class code 3 is taken as class 3, which is queue 2.
   assign pin_class_code = {pin_class_q[1], pin_class_q[0] & ~pin_class_q[1]};
-  assign pin_first = pin_valid_q & pin_sof_q;
-  assign frame_open_next = pin_valid_q ? ~pin_eof_q : frame_open_q;
-  assign frame_class_next = pin_first ? pin_class_code : frame_class_q;
+  assign frame_open_next = pin_valid_q ? ~pin_word_q.eof : frame_open_q;
+  assign frame_class_next = (pin_valid_q & pin_word_q.sof) ? pin_class_code : frame_class_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -80,121 +76,69 @@ module fctx_ingress (
     end
   end
 
-  // SKID BUFFER
-  // Entry 0 is the oldest word. The pin word bypasses an empty buffer.
-  logic [1:0]  skid_count_q;
-  logic [63:0] skid_data_q [SKID_DEPTH];
-  logic        skid_sof_q [SKID_DEPTH];
-  logic        skid_eof_q [SKID_DEPTH];
-  logic        skid_half_q [SKID_DEPTH];
-  logic [1:0]  skid_class_q [SKID_DEPTH];
-  logic [1:0]  skid_delim_q [SKID_DEPTH];
+  // SKID ENTRY
+  // Ready falls while the ring has room for fewer than two more words, so
+  // only the second word of a frame that starts into a ring with one free
+  // word is ever held here, and one entry is enough. Every pin word is
+  // written into it, so that the data registers do not wait for the release
+  // decision; an empty entry is bypassed.
+  logic       skid_valid_q;
+  word_t      skid_word_q;
+  logic [1:0] skid_class_q;
+  word_t      head_word;
+  logic [1:0] head_class;
+  logic       release_word;
 
-  logic        skid_filled;
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic        head_sof;
-  logic        head_eof;
-  logic        head_half;
-  logic [1:0]  head_class;
-  logic [1:0]  head_delim;
-  logic        release_word;
-  logic        skid_pop;
-  logic        skid_push;
-  logic [1:0]  push_index;
-
-  assign skid_filled = skid_count_q != 2'd0;
-  assign head_valid = skid_filled | pin_valid_q;
-  assign head_data = skid_filled ? skid_data_q[0] : pin_data_q;
-  assign head_sof = skid_filled ? skid_sof_q[0] : pin_sof_q;
-  assign head_eof = skid_filled ? skid_eof_q[0] : pin_eof_q;
-  assign head_half = skid_filled ? skid_half_q[0] : pin_half_q;
-  assign head_class = skid_filled ? skid_class_q[0] : frame_class_next;
-  assign head_delim = skid_filled ? skid_delim_q[0] : pin_delim_q;
-
-  assign release_word = head_valid & (queue_space[head_class] != 3'd0);
-  assign skid_pop = release_word & skid_filled;
-  assign skid_push = pin_valid_q & (skid_filled | ~release_word);
-  assign push_index = skid_count_q - {1'b0, skid_pop};
+  assign head_word = skid_valid_q ? skid_word_q : pin_word_q;
+  assign head_class = skid_valid_q ? skid_class_q : frame_class_next;
+  assign release_word = (skid_valid_q | pin_valid_q) & (queue_space[head_class] != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      skid_count_q <= 2'd0;
+      skid_valid_q <= 1'b0;
     end else begin
-      skid_count_q <= skid_count_q - {1'b0, skid_pop} + {1'b0, skid_push};
+      skid_valid_q <= (skid_valid_q & pin_valid_q) | ((skid_valid_q | pin_valid_q) & ~release_word);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_push && push_index == 2'd0) begin
-      skid_data_q[0] <= pin_data_q;
-      skid_sof_q[0] <= pin_sof_q;
-      skid_eof_q[0] <= pin_eof_q;
-      skid_half_q[0] <= pin_half_q;
-      skid_class_q[0] <= frame_class_next;
-      skid_delim_q[0] <= pin_delim_q;
-    end else if (skid_pop) begin
-      skid_data_q[0] <= skid_data_q[1];
-      skid_sof_q[0] <= skid_sof_q[1];
-      skid_eof_q[0] <= skid_eof_q[1];
-      skid_half_q[0] <= skid_half_q[1];
-      skid_class_q[0] <= skid_class_q[1];
-      skid_delim_q[0] <= skid_delim_q[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_push && push_index == 2'd1) begin
-      skid_data_q[1] <= pin_data_q;
-      skid_sof_q[1] <= pin_sof_q;
-      skid_eof_q[1] <= pin_eof_q;
-      skid_half_q[1] <= pin_half_q;
-      skid_class_q[1] <= frame_class_next;
-      skid_delim_q[1] <= pin_delim_q;
+    if (pin_valid_q) begin
+      skid_word_q <= pin_word_q;
+      skid_class_q <= frame_class_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(skid_push && !skid_pop && skid_count_q == 2'(SKID_DEPTH)));
+      assert (!(skid_valid_q && pin_valid_q && !release_word));
     end
   end
 
   // READY
-  // Every word not yet released counts against the ring of the open frame,
-  // and so does the word that may be on the pins in this cycle. Between
-  // frames the class of the next word is unknown, so ready stays high and
-  // the skid buffer holds the first two words if their ring is full.
+  // Words taken but not yet released count against the ring of the open
+  // frame, and so does the word that may be taken in this cycle. Between
+  // frames the class of the next word is unknown and ready stays high.
   logic [2:0] pending;
-  logic [2:0] class_space;
   logic       room;
-  logic       ready_next;
 
-  assign pending = 3'(skid_filled && skid_class_q[0] == frame_class_next)
-                 + 3'(skid_count_q == 2'd2 && skid_class_q[1] == frame_class_next)
+  assign pending = 3'(skid_valid_q && skid_class_q == frame_class_next)
                  + 3'(pin_valid_q)
                  + 3'(ready_q);
-  assign class_space = queue_space[frame_class_next];
-  assign room = {1'b0, class_space} >= {1'b0, pending} + 4'd2;
-  assign ready_next = (&queue_open) & (~frame_open_next | room);
+  assign room = queue_space[frame_class_next] >= pending + 3'd2;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ready_next;
+      ready_q <= (&queue_open) & (~frame_open_next | room);
     end
   end
 
   assign fab_ready = ready_q;
 
   // MID-RUN REGISTER
-  logic [2:0]  mid_valid_q;
-  logic [63:0] mid_data_q;
-  logic        mid_sof_q;
-  logic        mid_eof_q;
-  logic        mid_half_q;
-  logic [1:0]  mid_delim_q;
+  logic [2:0] mid_valid_q;
+  word_t      mid_word_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -207,18 +151,14 @@ module fctx_ingress (
   end
 
   always_ff @(posedge clk) begin
-    mid_data_q <= head_data;
-    mid_sof_q <= head_sof;
-    mid_eof_q <= head_eof;
-    mid_half_q <= head_half;
-    mid_delim_q <= head_delim;
+    mid_word_q <= head_word;
   end
 
   assign write_valid = mid_valid_q;
-  assign write_data = mid_data_q;
-  assign write_sof = mid_sof_q;
-  assign write_eof = mid_eof_q;
-  assign write_half = mid_half_q;
-  assign write_delim = mid_delim_q;
+  assign write_data = mid_word_q.data;
+  assign write_sof = mid_word_q.sof;
+  assign write_eof = mid_word_q.eof;
+  assign write_half = mid_word_q.half;
+  assign write_delim = mid_word_q.delim;
 
 endmodule

@@ -344,12 +344,11 @@ module fctx_queue #(
   // SRAM READ
   // Reads run up to three words ahead of the head word, which is what it
   // takes to pop one word every cycle through the read pipeline.
-  logic [7:0] read_pointer_q;
-  logic [1:0] ahead_q;
-  logic       read_issue;
-  logic       read_pending_q;
+  logic [7:0]  read_pointer_q;
+  logic [1:0]  ahead_q;
+  logic        read_issue;
+  logic        read_pending_q;
   logic [63:0] read_data_q;
-  logic       read_data_valid_q;
 
   assign read_issue = (read_pointer_q != write_seen) & ((ahead_q != 2'(AHEAD_DEPTH)) | line_pop);
 
@@ -359,14 +358,12 @@ module fctx_queue #(
       ahead_q <= 2'd0;
       sram_read_enable_q <= 1'b0;
       read_pending_q <= 1'b0;
-      read_data_valid_q <= 1'b0;
       read_gray_xd_q <= 8'd0;
     end else begin
       read_pointer_q <= read_pointer_q + 8'(read_issue);
       ahead_q <= ahead_q + 2'(read_issue) - 2'(line_pop);
       sram_read_enable_q <= read_issue;
       read_pending_q <= sram_read_enable_q;
-      read_data_valid_q <= read_pending_q;
       read_gray_xd_q <= read_pointer_q ^ (read_pointer_q >> 1);
     end
   end
@@ -377,24 +374,30 @@ module fctx_queue #(
   end
 
   // HEAD BUFFER
-  // Entry 0 is the head word. A word from the SRAM goes straight to the
-  // line when the buffer is empty.
+  // The SRAM holds its output until the next read, so the newest word stays
+  // in read_data_q until another word arrives behind it. Only then is it
+  // moved into the buffer, whose entry 0 is the oldest word.
+  logic        held_q;
   logic [1:0]  buffer_count_q;
-  logic [63:0] buffer_q [AHEAD_DEPTH];
+  logic [63:0] buffer_q [AHEAD_DEPTH-1];
   logic        buffer_filled;
   logic        buffer_pop;
+  logic        held_pop;
   logic        buffer_load;
   logic [1:0]  load_index;
 
   assign buffer_filled = buffer_count_q != 2'd0;
   assign buffer_pop = line_pop & buffer_filled;
-  assign buffer_load = read_data_valid_q & (buffer_filled | ~line_pop);
+  assign held_pop = line_pop & ~buffer_filled;
+  assign buffer_load = held_q & read_pending_q & ~held_pop;
   assign load_index = buffer_count_q - 2'(buffer_pop);
 
   always_ff @(posedge lclk) begin
     if (!line_reset_n || flush) begin
+      held_q <= 1'b0;
       buffer_count_q <= 2'd0;
     end else begin
+      held_q <= read_pending_q | (held_q & ~held_pop);
       buffer_count_q <= buffer_count_q - 2'(buffer_pop) + 2'(buffer_load);
     end
   end
@@ -407,15 +410,10 @@ module fctx_queue #(
     end
     if (buffer_load && load_index == 2'd1) begin
       buffer_q[1] <= read_data_q;
-    end else if (buffer_pop) begin
-      buffer_q[1] <= buffer_q[2];
-    end
-    if (buffer_load && load_index == 2'd2) begin
-      buffer_q[2] <= read_data_q;
     end
   end
 
-  assign line_valid = buffer_filled | read_data_valid_q;
+  assign line_valid = buffer_filled | held_q;
   assign line_data = buffer_filled ? buffer_q[0] : read_data_q;
 
   // HEAD FRAME
@@ -486,6 +484,7 @@ module fctx_queue #(
   always_ff @(posedge lclk) begin
     if (line_reset_n) begin
       assert (!(line_pop && !line_valid));
+      assert (!(buffer_load && load_index == 2'(AHEAD_DEPTH - 1)));
     end
   end
 
