@@ -95,7 +95,9 @@ module fctx_encoder (
   assign cut = sending & (head_flush | ~head_valid);
   assign take = sending & ~cut;
   assign discard_take = (state_q == DISCARD) & head_valid & ~head_flush;
-  assign line_pop = (take | discard_take) ? class_q : 3'b000;
+  // Each class's pop looks only at its own head, to keep the other queues'
+  // outputs off the path into its read pointer.
+  assign line_pop = {3{sending | (state_q == DISCARD)}} & class_q & line_valid & ~line_flush;
 
   // The queue's eligibility is registered, so it describes the next head
   // frame only two cycles after the last pop. Until then no grant is taken.

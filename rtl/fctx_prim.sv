@@ -58,6 +58,7 @@ module fctx_prim (
   logic        bbscr_due_next;
   logic        bbscs_due_next;
   logic [14:0] rrdy_sent_next;
+  logic [16:0] owed_base;
   logic [16:0] owed_sum;
   logic        frame_wrap;
   logic [31:0] fill_high;
@@ -195,7 +196,20 @@ module fctx_prim (
   // OWED SIGNALS
   // The R_RDY count saturates at 65,535, far above any buffer count, so it
   // can't wrap to a small value.
-  assign owed_sum = {1'b0, owed_q} - {15'd0, rrdy_sends & {2{advance}}} + {16'd0, rdy_request} + {1'b0, rrdy_recovered};
+  // New requests are added apart from the slot logic, which only selects
+  // how many are taken off.
+  assign owed_base = {1'b0, owed_q} + {16'd0, rdy_request} + {1'b0, rrdy_recovered};
+
+  always_comb begin
+    if (!advance || rrdy_sends == 2'd0) begin
+      owed_sum = owed_base;
+    end else if (rrdy_sends == 2'd1) begin
+      owed_sum = owed_base - 17'd1;
+    end else begin
+      owed_sum = owed_base - 17'd2;
+    end
+  end
+
   assign frame_wrap = bb_sc_on & ((frames_sent_q & mask_q) == mask_q);
 
   always_ff @(posedge clk) begin
