@@ -9,6 +9,7 @@ export NUM_CORES ?= 8
 
 # The netlist and its constraints are put into the results folder by the
 # top-level Makefile, which hashes them; the flow's own synthesis is not run.
+export FCTX_SDC
 export SDC_FILE = $(FCTX_SDC)
 
 # LIBRARIES AND CORNERS

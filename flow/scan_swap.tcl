@@ -40,6 +40,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Exceptions that named pins of the old flops, such as the crossing bounds
+# on synchronizer inputs, do not carry over to the new instances. The
+# constraints are read again, so that their queries find the scan flops.
+read_sdc $::env(FCTX_SDC)
+
 set report [open $::env(REPORTS_DIR)/scan_swap.rpt w]
 puts $report "swapped $swapped"
 puts $report "unscanned [llength $unscanned]"
