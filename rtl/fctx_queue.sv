@@ -124,11 +124,11 @@ module fctx_queue #(
   assign frame_open = (start_pointer_q != end_pointer_q) | drop_q;
   assign take_first = write_valid & write_sof;
   assign take_last = write_valid & write_eof;
-  assign keep = write_valid & ~fabric_flush & (write_sof | ~drop_q);
+  assign keep = write_valid & ~fabric_flush & ~drop_q;
   assign keep_first = keep & write_sof;
   assign keep_last = keep & write_eof;
   assign drop_next = fabric_flush ? (take_first | (frame_open & ~take_last))
-                                  : (drop_q & ~take_first & ~take_last);
+                                  : (drop_q & ~take_last);
 
   always_ff @(posedge fclk) begin
     if (!fabric_reset_n) begin
@@ -456,7 +456,7 @@ module fctx_queue #(
       pop_pointer_q <= pop_pointer_q + 8'(line_pop);
       frame_read_q <= frame_read_q + FRAME_WIDTH'(frame_sent);
       started_q <= (started_q | line_pop) & ~frame_sent;
-      end_known_q <= end_visible & ~frame_sent;
+      end_known_q <= end_visible;
       line_ready_q <= ready_next;
       frame_read_gray_xd_q <= frame_read_q ^ (frame_read_q >> 1);
     end
