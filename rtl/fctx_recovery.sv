@@ -35,12 +35,8 @@ module fctx_recovery (
   logic [14:0] frame_count_next;
   logic [14:0] rrdy_count_q;
   logic [14:0] frame_count_q;
-  logic [14:0] rrdy_first_q;
-  logic [14:0] rrdy_second_q;
-  logic [14:0] frame_first_q;
-  logic [14:0] frame_second_q;
-  logic [1:0]  bbscr_take_q;
-  logic [1:0]  bbscs_take_q;
+  logic [29:0] credit_returns;
+  logic [29:0] extra_returns;
   logic [14:0] credit_first_q;
   logic [14:0] credit_second_q;
   logic [14:0] extra_first_q;
@@ -108,31 +104,42 @@ module fctx_recovery (
     if (!reset_n) begin
       rrdy_count_q <= 15'd0;
       frame_count_q <= 15'd0;
-      bbscr_take_q <= 2'b00;
-      bbscs_take_q <= 2'b00;
     end else if (link_init) begin
       rrdy_count_q <= 15'd0;
       frame_count_q <= 15'd0;
-      bbscr_take_q <= 2'b00;
-      bbscs_take_q <= 2'b00;
     end else begin
       rrdy_count_q <= rrdy_count_next;
       frame_count_q <= frame_count_next;
-      bbscr_take_q <= bbscr_event;
-      bbscs_take_q <= bbscs_event;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    rrdy_first_q <= rrdy_first;
-    rrdy_second_q <= rrdy_second;
-    frame_first_q <= frame_first;
-    frame_second_q <= frame_second;
   end
 
   // RECOVERED AMOUNTS
   // Each BB_SCr returns (2^N - count) mod 2^N and each BB_SCs owes as many
-  // R_RDYs. Negation and sum take a stage each to stay within the cycle.
+  // R_RDYs, the count taken after the events ahead of it in the word. With
+  // k such events, -(count + k) is ~count + 1 - k, so the amounts come from
+  // the count register through one incrementer. The two amounts of a word
+  // are added in the next stage.
+  function automatic logic [29:0] window_returns(input logic [14:0] count, input logic [1:0] counted, input logic [1:0] closing, input logic [14:0] mask);
+    logic [14:0] inverse;
+    logic [14:0] first;
+    logic [14:0] second;
+    inverse = ~count;
+    first = counted[1] ? inverse : inverse + 15'd1;
+    if (closing[1]) begin
+      second = counted[0] ? 15'h7FFF : 15'd0;
+    end else begin
+      case (counted)
+        2'b00: second = inverse + 15'd1;
+        2'b11: second = inverse - 15'd1;
+        default: second = inverse;
+      endcase
+    end
+    window_returns = {closing[1] ? first & mask : 15'd0, closing[0] ? second & mask : 15'd0};
+  endfunction
+
+  assign credit_returns = window_returns(rrdy_count_q, rrdy_event, bbscr_event, mask_q);
+  assign extra_returns = window_returns(frame_count_q, frame_event, bbscs_event, mask_q);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_first_q <= 15'd0;
@@ -149,10 +156,10 @@ module fctx_recovery (
       credit_recovered_q <= 16'd0;
       rrdy_recovered_q <= 16'd0;
     end else begin
-      credit_first_q <= bbscr_take_q[1] ? (15'd0 - rrdy_first_q) & mask_q : 15'd0;
-      credit_second_q <= bbscr_take_q[0] ? (15'd0 - rrdy_second_q) & mask_q : 15'd0;
-      extra_first_q <= bbscs_take_q[1] ? (15'd0 - frame_first_q) & mask_q : 15'd0;
-      extra_second_q <= bbscs_take_q[0] ? (15'd0 - frame_second_q) & mask_q : 15'd0;
+      credit_first_q <= credit_returns[29:15];
+      credit_second_q <= credit_returns[14:0];
+      extra_first_q <= extra_returns[29:15];
+      extra_second_q <= extra_returns[14:0];
       credit_recovered_q <= {1'b0, credit_first_q} + {1'b0, credit_second_q};
       rrdy_recovered_q <= {1'b0, extra_first_q} + {1'b0, extra_second_q};
     end
