@@ -24,7 +24,6 @@ module fctx_fabric_regs (
   logic [7:0]      address;
   logic [7:0]      write_data;
   logic [7:0]      read_data;
-  logic [7:0]      fill_clamped;
   logic [2:0][7:0] fill_threshold_q;
   logic            configured_xd_q;
 
@@ -51,9 +50,18 @@ module fctx_fabric_regs (
   assign cfg_rdata[31:8] = '0;
 
   // FILL THRESHOLDS
-  // The clamped value is stored, so the queues see a register output and a
-  // read returns the threshold in use.
-  assign fill_clamped = (write_data < FILL_MIN) ? FILL_MIN : ((write_data > FILL_MAX) ? FILL_MAX : write_data);
+  // The register keeps the written value for reads; the queues get it
+  // clamped. The clamp runs beside the fill subtraction, so it adds no
+  // delay to the threshold compare.
+  function automatic logic [7:0] clamp_fill(input logic [7:0] value);
+    if (value < FILL_MIN) begin
+      return FILL_MIN;
+    end else if (value > FILL_MAX) begin
+      return FILL_MAX;
+    end else begin
+      return value;
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -61,15 +69,15 @@ module fctx_fabric_regs (
     end else begin
       for (int class_index = 0; class_index < 3; class_index++) begin
         if (write_strobe && (address == FILL_OFFSET + 8'(class_index))) begin
-          fill_threshold_q[class_index] <= fill_clamped;
+          fill_threshold_q[class_index] <= write_data;
         end
       end
     end
   end
 
-  assign fill_threshold_f = fill_threshold_q[0];
-  assign fill_threshold_c2 = fill_threshold_q[1];
-  assign fill_threshold_c3 = fill_threshold_q[2];
+  assign fill_threshold_f = clamp_fill(fill_threshold_q[0]);
+  assign fill_threshold_c2 = clamp_fill(fill_threshold_q[1]);
+  assign fill_threshold_c3 = clamp_fill(fill_threshold_q[2]);
 
   // CONFIGURED FLAG
   always_ff @(posedge clk) begin

@@ -47,7 +47,6 @@ module fctx_line_regs (
   logic [7:0]       address;
   logic [11:0]      write_data;
   logic [31:0]      read_data;
-  logic [7:0]       cut_clamped;
   logic [11:0]      credit_limit_q;
   logic [3:0]       bb_sc_n_q;
   logic [2:0][7:0]  cut_threshold_q;
@@ -106,9 +105,18 @@ module fctx_line_regs (
   assign link_init = link_init_q;
 
   // CUT-THROUGH THRESHOLDS
-  // The clamped value is stored, so the queues see a register output and a
-  // read returns the threshold in use.
-  assign cut_clamped = (write_data[7:0] < CUT_MIN) ? CUT_MIN : ((write_data[7:0] > CUT_MAX) ? CUT_MAX : write_data[7:0]);
+  // The register keeps the written value for reads; the queues get it
+  // clamped. The clamp runs beside the queued-word subtraction, so it adds
+  // no delay to the threshold compare.
+  function automatic logic [7:0] clamp_cut(input logic [7:0] value);
+    if (value < CUT_MIN) begin
+      return CUT_MIN;
+    end else if (value > CUT_MAX) begin
+      return CUT_MAX;
+    end else begin
+      return value;
+    end
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -116,15 +124,15 @@ module fctx_line_regs (
     end else begin
       for (int class_index = 0; class_index < 3; class_index++) begin
         if (write_strobe && (address == CUT_OFFSET + 8'(class_index))) begin
-          cut_threshold_q[class_index] <= cut_clamped;
+          cut_threshold_q[class_index] <= write_data[7:0];
         end
       end
     end
   end
 
-  assign cut_threshold_f = cut_threshold_q[0];
-  assign cut_threshold_c2 = cut_threshold_q[1];
-  assign cut_threshold_c3 = cut_threshold_q[2];
+  assign cut_threshold_f = clamp_cut(cut_threshold_q[0]);
+  assign cut_threshold_c2 = clamp_cut(cut_threshold_q[1]);
+  assign cut_threshold_c3 = clamp_cut(cut_threshold_q[2]);
 
   // CONFIGURED FLAG
   always_ff @(posedge clk) begin
