@@ -95,6 +95,7 @@ module fctx_encoder (
   assign cut = sending & (head_flush | ~head_valid);
   assign take = sending & ~cut;
   assign discard_take = (state_q == DISCARD) & head_valid & ~head_flush;
+
   // Each class's pop looks only at its own head, to keep the other queues'
   // outputs off the path into its read pointer.
   assign line_pop = {3{sending | (state_q == DISCARD)}} & class_q & line_valid & ~line_flush;
