@@ -255,22 +255,27 @@ clocks. Without frames the line carries IDLE and primitive signals.
 
 Primitive signals (R_RDY, BB_SCs, BB_SCr) take the place of IDLEs. The two
 transmission words before each SOF are IDLE, so a gap of six carries at most
-four primitive signals and a gap of seven at most five. Within a gap they are
-placed in this order: BB_SCs first when one is due, then R_RDYs, each BB_SCr
-right after the R_RDY that completes its count and before any further R_RDY.
+four primitive signals and a gap of seven at most five. Each slot takes, in
+this order: a BB_SCr that is due (it follows the R_RDY that completed its
+count in the next slot, which may be the first slot of the next gap), a
+BB_SCs that is due (it falls due at the SOF of the 2^N-th frame and goes in
+that frame's gap), then an owed R_RDY.
 
-If primitive signals are still owed when the minimum gap has been filled, the
-next SOF waits by whole line words, each adding two more slots, until none is
-owed or the slots allow. At one R_RDY owed per frame sent (the workload) the
-gap is never lengthened. A backlog of B primitive signals costs
-ceil((B - 4) / 2) extra line clocks on the gap that carries it.
+If the last gap word was filled with primitive signals and more are still
+owed, the next SOF waits by whole line words, each adding two more slots. A
+request that arrives after a slot of the gap went free waits for the next
+gap, so at one R_RDY owed per frame sent (the workload) the gap is never
+lengthened. A backlog of B primitive signals costs ceil((B - 4) / 2) extra
+line clocks after an EOF in a lower half and ceil((B - 5) / 2) after one in an
+upper half.
 
 BB credit and R_RDY to SOF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The available BB credit of a port starts at zero after ``lrst_n``. A write of
 ``LINK_INIT`` sets it to ``CREDIT_LIMIT`` and clears the BB_SC counts and
-the owed R_RDYs. Each SOF sent takes one credit, each received R_RDY
+the owed R_RDYs, the pending BB_SCs and BB_SCr and the recovery amounts in
+flight. Each SOF sent takes one credit, each received R_RDY
 (``rxN_rrdy`` bit) returns one, and BB_SCr recovery returns lost ones. The
 credit never exceeds ``CREDIT_LIMIT``; a return beyond it is dropped. A
 frame starts only with credit above zero.
@@ -295,6 +300,12 @@ a class can be starved by a busier one). A started frame runs to its end.
 A started frame whose next word has not arrived (the fabric broke the rule
 that a frame has no gaps) is ended at once with EOFa and counted in
 ``FRAMES_ABORTED``; its remaining words are discarded as they arrive.
+
+A frame that the block cuts short (underrun or flush) ends with the low half
+of its last line word, or the SOF when the cut comes at the SOF, followed by
+EOFa in the lower half of the next line word, with no CRC word, and the gap
+that follows is six words. It counts for BB credit, BB_SCs, ``FRAMES``,
+``WORDS`` (the words actually sent) and ``FRAMES_ABORTED``.
 
 BB_SC
 ~~~~~
@@ -416,7 +427,16 @@ Outcomes where requests meet:
 - A counter read and an increment in one cycle: the snapshot holds the value
   before the increment.
 - A ``CREDIT_LIMIT`` write below the available credit lowers the available
-  credit to the new limit in the same cycle.
+  credit to the new limit in the lclk cycle after the write reaches the
+  domain.
+- An R_RDY and a BB_SCr flagged in the same transmission word (which a real
+  link cannot carry) count as the R_RDY first; likewise a frame before a
+  BB_SCs.
+- ``CREDIT_RECOVERED`` counts each computed return before the limit clamp.
+  The owed R_RDY count saturates at 65,535.
+- Credits returned by BB_SCr recovery reach the credit counter two cycles
+  after the R_RDYs of the same line word, so the credit can only be lower for
+  a moment, never higher, than a same-cycle update would give.
 - A read or write of a domain in reset, or not yet configured after a reset,
   completes with read data 0 and no effect in that domain; the domain later
   gets the register block's copy by the re-send.
