@@ -29,6 +29,7 @@ module fctx_queue #(
   output logic        line_half,
   output logic [1:0]  line_eof_code,
   input  logic        line_pop,
+  input  logic        line_sent,
   output logic        line_flush
 );
 
@@ -45,7 +46,7 @@ module fctx_queue #(
   logic [1:0]             entry_eof_xd_q [BOUNDARY_DEPTH];
   logic                   entry_sofi_xd_q [BOUNDARY_DEPTH];
   logic [7:0]             read_gray_xd_q;
-  logic [FRAME_WIDTH-1:0] frame_read_gray_xd_q;
+  logic [FRAME_WIDTH-1:0] left_gray_xd_q;
 
   // SRAM ports
   logic                   sram_write_enable_q;
@@ -66,9 +67,7 @@ module fctx_queue #(
     .read_data     (sram_read_data)
   );
 
-  // ===========================================================================
   // FABRIC SIDE
-  // ===========================================================================
 
   // LINE SIDE STATE
   // The queue is flushed while the line side is in reset. Every pointer of
@@ -77,7 +76,7 @@ module fctx_queue #(
   logic                   line_up;
   logic                   fabric_flush;
   logic [7:0]             read_seen;
-  logic [FRAME_WIDTH-1:0] frame_read_seen;
+  logic [FRAME_WIDTH-1:0] left_seen;
 
   fctx_sync u_line_up_sync (
     .clk      (fclk),
@@ -100,12 +99,12 @@ module fctx_queue #(
 
   fctx_gray_sync #(
     .WIDTH (FRAME_WIDTH)
-  ) u_frame_read_sync (
+  ) u_left_sync (
     .clk        (fclk),
     .reset_n    (fabric_reset_n),
     .clear      (fabric_flush),
-    .gray_in    (frame_read_gray_xd_q),
-    .binary_out (frame_read_seen)
+    .gray_in    (left_gray_xd_q),
+    .binary_out (left_seen)
   );
 
   // WORD INTAKE
@@ -239,32 +238,31 @@ module fctx_queue #(
   assign write_open = open_q;
 
   // OWED CREDITS
-  // A frame leaves when the line side has moved its boundary read pointer,
-  // or when a flush drops it. Frames still counted in the queue at a flush
-  // are dropped in its first cycle, and each first word that arrives during
-  // the flush adds one more.
+  // A frame leaves when the line side has sent it, or when a flush drops it.
+  // Frames still counted in the queue at a flush are dropped in its first
+  // cycle, and each first word that arrives during the flush adds one more.
   localparam int OWED_WIDTH = $clog2(BOUNDARY_DEPTH + 1);
 
-  logic [FRAME_WIDTH-1:0] frame_done_q;
+  logic [FRAME_WIDTH-1:0] left_count_q;
   logic [FRAME_WIDTH-1:0] frames_queued;
-  logic                   frame_left;
+  logic                   frame_leaves;
   logic [OWED_WIDTH-1:0]  frames_dropped;
   logic [OWED_WIDTH-1:0]  owed_q;
   logic                   below_threshold_q;
   logic                   credit_next;
   logic                   credit_q;
 
-  assign frames_queued = start_pointer_q - frame_done_q;
-  assign frame_left = ~fabric_flush & (frame_done_q != frame_read_seen);
+  assign frames_queued = start_pointer_q - left_count_q;
+  assign frame_leaves = ~fabric_flush & (left_count_q != left_seen);
   assign frames_dropped = fabric_flush ? OWED_WIDTH'(frames_queued) + OWED_WIDTH'(take_first)
                                        : '0;
   assign credit_next = (owed_q != '0) & below_threshold_q & open_q;
 
   always_ff @(posedge fclk) begin
     if (!fabric_reset_n || fabric_flush) begin
-      frame_done_q <= '0;
+      left_count_q <= '0;
     end else begin
-      frame_done_q <= frame_done_q + FRAME_WIDTH'(frame_left);
+      left_count_q <= left_count_q + FRAME_WIDTH'(frame_leaves);
     end
   end
 
@@ -274,7 +272,7 @@ module fctx_queue #(
       below_threshold_q <= 1'b0;
       credit_q <= 1'b0;
     end else begin
-      owed_q <= owed_q + frames_dropped + OWED_WIDTH'(frame_left) - OWED_WIDTH'(credit_next);
+      owed_q <= owed_q + frames_dropped + OWED_WIDTH'(frame_leaves) - OWED_WIDTH'(credit_next);
       below_threshold_q <= ring_fill < fill_threshold;
       credit_q <= credit_next;
     end
@@ -289,9 +287,7 @@ module fctx_queue #(
     end
   end
 
-  // ===========================================================================
   // LINE SIDE
-  // ===========================================================================
 
   // FABRIC SIDE STATE
   // While the fabric side is in reset the line side flushes: the frame being
@@ -424,7 +420,7 @@ module fctx_queue #(
   logic                   end_known_q;
   logic                   start_visible;
   logic                   end_visible;
-  logic                   frame_sent;
+  logic                   frame_popped;
   logic [7:0]             words_queued;
   logic                   cut_reached;
   logic                   ready_next;
@@ -437,12 +433,12 @@ module fctx_queue #(
   assign head_index = frame_read_q[INDEX_WIDTH-1:0];
   assign start_visible = start_seen != frame_read_q;
   assign end_visible = end_seen != frame_read_q;
-  assign frame_sent = line_pop & line_last;
+  assign frame_popped = line_pop & line_last;
 
   // Before the first pop the head word is the frame's first word.
   assign words_queued = write_seen - pop_pointer_q;
   assign cut_reached = words_queued >= cut_threshold;
-  assign ready_next = ~frame_sent & (started_q | (start_visible & line_valid & (end_visible | cut_reached)));
+  assign ready_next = ~frame_popped & (started_q | (start_visible & line_valid & (end_visible | cut_reached)));
 
   always_ff @(posedge lclk) begin
     if (!line_reset_n || flush) begin
@@ -451,14 +447,37 @@ module fctx_queue #(
       started_q <= 1'b0;
       end_known_q <= 1'b0;
       line_ready_q <= 1'b0;
-      frame_read_gray_xd_q <= '0;
     end else begin
       pop_pointer_q <= pop_pointer_q + 8'(line_pop);
-      frame_read_q <= frame_read_q + FRAME_WIDTH'(frame_sent);
-      started_q <= (started_q | line_pop) & ~frame_sent;
+      frame_read_q <= frame_read_q + FRAME_WIDTH'(frame_popped);
+      started_q <= (started_q | line_pop) & ~frame_popped;
       end_known_q <= end_visible;
       line_ready_q <= ready_next;
-      frame_read_gray_xd_q <= frame_read_q ^ (frame_read_q >> 1);
+    end
+  end
+
+  // FRAMES SENT
+  // A frame leaves the block once its last word has been popped and its EOF
+  // has been taken by the PCS. The EOFa of a frame cut short by an underrun
+  // is sent before its remaining words are popped, so the pointer that
+  // crosses is the lesser of the two counts. A sent pulse with no frame
+  // popped or started is left over from a flush and is ignored.
+  logic [FRAME_WIDTH-1:0] sent_count_q;
+  logic [FRAME_WIDTH-1:0] sent_ahead;
+  logic                   sent_take;
+  logic [FRAME_WIDTH-1:0] frames_left;
+
+  assign sent_ahead = sent_count_q - frame_read_q;
+  assign sent_take = line_sent & ((sent_count_q != frame_read_q) | started_q);
+  assign frames_left = (sent_ahead == FRAME_WIDTH'(1)) ? frame_read_q : sent_count_q;
+
+  always_ff @(posedge lclk) begin
+    if (!line_reset_n || flush) begin
+      sent_count_q <= '0;
+      left_gray_xd_q <= '0;
+    end else begin
+      sent_count_q <= sent_count_q + FRAME_WIDTH'(sent_take);
+      left_gray_xd_q <= frames_left ^ (frames_left >> 1);
     end
   end
 
