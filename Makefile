@@ -82,20 +82,20 @@ PLACE_INPUTS := flow/scan_stitch.tcl flow/export.tcl flow/picture.tcl
 place: $(PLACE_DIR)/$(TOP).def
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(TOP).odb FORCE
-	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha $(PLACE_INPUTS),)
+	$(call stamp,$(FLOORPLAN_DIR)/inputs.sha $(PLACE_INPUTS),$(FCTX_SCAN_MAX_LENGTH))
 
 $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
 	$(ORFS) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $(PLACE_DIR)/$(TOP).odb
 	cp $(ORFS_WORK)/reports/asap7/fctx/base/scan_chains.rpt $(PLACE_DIR)/
 	@echo "Writing $@, the cell counts and the picture"
-	@FCTX_ODB=$(PLACE_DIR)/$(TOP).odb FCTX_DEF=$@.new FCTX_COUNTS=$(PLACE_DIR)/cell_counts.txt \
+	@FCTX_ODB=$(PLACE_DIR)/$(TOP).odb FCTX_DEF=$@.new \
+	  FCTX_SYNTH_COUNTS=$(SYNTH_DIR)/cell_counts.txt FCTX_COUNTS=$(PLACE_DIR)/cell_counts.txt \
 	  $(call layout_command,flow/export.tcl) > $(PLACE_DIR)/export.log 2>&1
 	@FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$@.new FCTX_IMAGE=$(PLACE_DIR)/$(TOP).png \
 	  $(call openroad_command,flow/picture.tcl) > $(PLACE_DIR)/picture.log 2>&1
 	@mv $@.new $@
-	@echo "Synthesis:" && cat $(SYNTH_DIR)/cell_counts.txt
-	@echo "Placement:" && cat $(PLACE_DIR)/cell_counts.txt
+	@cat $(PLACE_DIR)/cell_counts.txt
 
 # FLOORPLAN AND SCAN CHECK
 check_command = FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$(1) FCTX_CONFIG=$(2) \
@@ -118,3 +118,5 @@ check-floorplan-bad:
 	    { echo "check-floorplan-bad: the check did not run"; exit 1; }; \
 	  echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
 	fi
+
+include model/model.mk

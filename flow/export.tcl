@@ -25,8 +25,21 @@ foreach inst [$block getInsts] {
     dict incr counts vt_$flavour
   }
 }
+# Synthesis counts beside the placed ones.
+set synthesis [dict create]
+set synthesis_file [open $::env(FCTX_SYNTH_COUNTS)]
+foreach line [split [read $synthesis_file] \n] {
+  if {[llength $line] == 2} {
+    dict set synthesis {*}$line
+  }
+}
+close $synthesis_file
+
 set summary [open $::env(FCTX_COUNTS) w]
+puts $summary [format "%-12s %10s %10s" cells synthesis placement]
 foreach name {total macro tap flop scan_flop clock_gate buffer inverter tie logic vt_R vt_L vt_SL} {
-  puts $summary [format "%-12s %7d" $name [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]]
+  puts $summary [format "%-12s %10s %10d" $name \
+    [expr {[dict exists $synthesis $name] ? [dict get $synthesis $name] : "-"}] \
+    [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]]
 }
 close $summary
