@@ -71,6 +71,7 @@ module fctx_regs (
   logic [3:0][2:0][7:0] cut_threshold_q;
 
   // sequencer
+  logic [1:0]       settle_q;
   state_t           state_q;
   logic             resend_q;
   logic             line_q;
@@ -82,7 +83,9 @@ module fctx_regs (
   logic [7:0]       addr_xd_q;
   logic [11:0]      wdata_xd_q;
 
+  logic             idle;
   logic             resend_found;
+  logic             resend_start;
   logic [1:0]       resend_port;
   logic             resend_line;
   logic             resend_done;
@@ -103,6 +106,7 @@ module fctx_regs (
   logic             user_writable;
   logic             user_open;
   logic             user_send;
+  logic             user_take;
   logic             copy_write;
 
   logic             ack_seen;
@@ -292,7 +296,8 @@ module fctx_regs (
   assign user_send = (we_in_q ? user_writable : (user_line | user_fabric)) & user_open;
 
   // CONFIGURATION COPIES
-  assign copy_write = (state_q == IDLE) & ~resend_found & user_pending & we_in_q;
+  assign user_take = idle & ~resend_found & user_pending;
+  assign copy_write = user_take & we_in_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -327,6 +332,19 @@ module fctx_regs (
   assign channel_rdata = line_q ? lcfg_rdata[port_q] : fcfg_rdata[port_q];
 
   // SEQUENCER
+  // The domain synchronizers restart from 0 with mrst_n, so the sequencer
+  // stays idle until they show the domains again.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_q <= 2'b00;
+    end else begin
+      settle_q <= {settle_q[0], 1'b1};
+    end
+  end
+
+  assign idle = (state_q == IDLE) & settle_q[1];
+  assign resend_start = idle & resend_found;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state_q <= IDLE;
@@ -344,12 +362,12 @@ module fctx_regs (
 
       case (state_q)
         IDLE: begin
-          if (resend_found) begin
+          if (resend_start) begin
             resend_q <= 1'b1;
             line_q <= resend_line;
             port_q <= resend_port;
             state_q <= WAIT_LOW;
-          end else if (user_pending) begin
+          end else if (user_take) begin
             if (user_send) begin
               line_q <= user_line;
               port_q <= user_port;
@@ -399,7 +417,7 @@ module fctx_regs (
   // Address and data are set one cycle before the request rises and held
   // until the acknowledge has fallen.
   always_ff @(posedge clk) begin
-    if ((state_q == IDLE) && !resend_found && user_pending && user_send) begin
+    if (user_take && user_send) begin
       we_xd_q <= we_in_q;
       addr_xd_q <= user_offset;
       wdata_xd_q <= wdata_in_q;
@@ -420,7 +438,7 @@ module fctx_regs (
   // Taken from the domain's held data once its acknowledge is seen, or 0
   // for an access that completes here.
   always_ff @(posedge clk) begin
-    if ((state_q == IDLE) && !resend_found && user_pending && !user_send) begin
+    if (user_take && !user_send) begin
       reg_rdata_cdc_q <= 32'd0;
     end else if ((state_q == WAIT_ACK) && !resend_q && (ack_seen || abort)) begin
       reg_rdata_cdc_q <= ack_seen ? channel_rdata : 32'd0;
