@@ -90,6 +90,7 @@ module fctx_port #(
   logic             word_end;
   logic             word_abort;
   logic [2:0]       frame_class;
+  logic [2:0]       end_sent;
   logic [31:0]      frames_f;
   logic [31:0]      frames_c2;
   logic [31:0]      frames_c3;
@@ -150,6 +151,7 @@ module fctx_port #(
     .line_half         (line_half[0]),
     .line_eof_code     (line_eof_code_f),
     .line_pop          (line_pop[0]),
+    .line_sent         (end_sent[0]),
     .line_flush        (line_flush[0])
   );
 
@@ -180,6 +182,7 @@ module fctx_port #(
     .line_half         (line_half[1]),
     .line_eof_code     (line_eof_code_c2),
     .line_pop          (line_pop[1]),
+    .line_sent         (end_sent[1]),
     .line_flush        (line_flush[1])
   );
 
@@ -210,6 +213,7 @@ module fctx_port #(
     .line_half         (line_half[2]),
     .line_eof_code     (line_eof_code_c3),
     .line_pop          (line_pop[2]),
+    .line_sent         (end_sent[2]),
     .line_flush        (line_flush[2])
   );
 
@@ -288,7 +292,9 @@ module fctx_port #(
     .word_ctrl      (word_ctrl),
     .word_own       (word_own),
     .word_end       (word_end),
+    .word_class     (frame_class),
     .advance        (advance),
+    .end_sent       (end_sent),
     .sof_allowed    (sof_allowed)
   );
 

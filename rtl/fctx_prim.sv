@@ -14,7 +14,9 @@ module fctx_prim (
   input  logic [1:0]  word_ctrl,
   input  logic [1:0]  word_own,
   input  logic        word_end,
+  input  logic [2:0]  word_class,
   output logic        advance,
+  output logic [2:0]  end_sent,
   output logic        sof_allowed
 );
 
@@ -39,9 +41,13 @@ module fctx_prim (
   logic        full_q;
   logic [63:0] out_q;
   logic [1:0]  out_ctrl_q;
+  logic [2:0]  out_end_q;
   logic [63:0] skid_q;
   logic [1:0]  skid_ctrl_q;
+  logic [2:0]  skid_end_q;
   logic        skid_valid_q;
+  logic [2:0]  end_sent_q;
+  logic [2:0]  line_end;
 
   logic [14:0] mask_q;
   logic        bb_sc_on;
@@ -71,14 +77,19 @@ module fctx_prim (
   // the skid entry is empty, so they see ready only through a flop.
   assign advance = ~skid_valid_q;
 
+  // Each word carries its frame's class while it holds that frame's EOF.
+  assign line_end = word_end ? word_class : 3'b000;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       out_q <= {IDLE, IDLE};
       out_ctrl_q <= 2'b11;
+      out_end_q <= 3'b000;
       skid_valid_q <= 1'b0;
     end else if (pcs_ready) begin
       out_q <= skid_valid_q ? skid_q : line_word;
       out_ctrl_q <= skid_valid_q ? skid_ctrl_q : line_ctrl;
+      out_end_q <= skid_valid_q ? skid_end_q : line_end;
       skid_valid_q <= 1'b0;
     end else if (!skid_valid_q) begin
       skid_valid_q <= 1'b1;
@@ -89,11 +100,25 @@ module fctx_prim (
     if (!pcs_ready && !skid_valid_q) begin
       skid_q <= line_word;
       skid_ctrl_q <= line_ctrl;
+      skid_end_q <= line_end;
     end
   end
 
   assign pcs_data = out_q;
   assign pcs_ctrl = out_ctrl_q;
+
+  // EOF TAKEN BY THE PCS
+  // A frame leaves the block when the PCS takes the word with its EOF. The
+  // pulse is registered to keep the ready pin off the queues' paths.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      end_sent_q <= 3'b000;
+    end else begin
+      end_sent_q <= pcs_ready ? out_end_q : 3'b000;
+    end
+  end
+
+  assign end_sent = end_sent_q;
 
   // GAP
   // gap_q counts the words that followed the EOF word, up to three. The
