@@ -221,6 +221,10 @@ Queue to encoder and scheduler, one set per class, lclk:
      - in
      - takes the current word (only while ``line_valid``); a word can be
        taken every cycle
+   * - ``line_sent``
+     - in
+     - one cycle high when the PCS has taken the line word that holds the EOF
+       of a frame of this class (EOFa included); registered after the pin
    * - ``line_flush``
      - out
      - the queue is flushing; the frame being sent ends with EOFa
