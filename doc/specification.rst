@@ -125,7 +125,7 @@ One port slice holds:
      - content
    * - ``fctx_ingress``
      - fclk
-     - pin registers and a two-entry skid buffer, frame tracking, class
+     - pin registers and a skid entry, frame tracking, class
        demultiplexer, SRAM write stage
    * - ``fctx_queue`` (x3)
      - fclk, lclk
@@ -175,12 +175,21 @@ the Mikrocontroller.net article "FIFO" (section Standard-Ringpuffer) no entry
 is lost to tell full from empty. The write pointer crosses to lclk and the read pointer to fclk
 in Gray code.
 
-The boundary queue holds one entry per frame: start address, end address
-(both with wrap bit), ``half``, SOF code and EOF code. It has a start pointer
-(moved when a first word is written), an end pointer (moved when a last word
-is written) and a read pointer (moved when the line has sent the frame), all
-with a wrap bit and Gray coded where they cross. A frame's start entry
-becomes visible to lclk before its end when it passes cut-through.
+The boundary queue holds one entry per frame: end address with wrap bit,
+``half``, SOF code and EOF code, 12 bits. A frame starts where the previous
+one ended, so no start address is kept. The queue has a start pointer (moved
+when a first word is written), an end pointer (moved when a last word is
+written) and a read pointer (moved when the frame has left), all with a wrap
+bit and Gray coded where they cross. A frame's start becomes visible to lclk
+before its end when it passes cut-through. The ring's write pointer is
+published to lclk two fclk cycles after the end pointer of the frame that
+holds those words, so a last word is never read ahead of its entry whatever
+the skew between the two crossings.
+
+A frame leaves at the later of its last word read and its EOF word taken by
+the PCS (``line_sent``). An EOFa after an underrun is sent before the
+remaining words arrive, so such a frame leaves when they have been read and
+dropped.
 
 The owed-credit count of each class rises by one for each frame that leaves
 (read pointer moved, seen in fclk, or frame dropped by a flush) and falls by
@@ -188,9 +197,18 @@ one for each ``fabN_credit`` pulse. Credits are returned while the ring's fill
 (write pointer minus the synchronized read pointer) is below the fill
 threshold.
 
-Each class keeps the first words of its head frame read ahead in a small
-buffer in front of the encoder, so the SRAM read is off the path from grant
-to SOF and words follow at one a cycle.
+Each class keeps the first words of its head frame read ahead (three reads
+outstanding: a two-word buffer and the register behind the SRAM, whose
+output holds until the next read), so the SRAM read is off the path from
+grant to SOF and words follow at one a cycle. ``line_ready`` needs the head
+word present and the end queued or the cut-through threshold reached; once
+the first word is taken it stays high until the last, and the next frame can
+be eligible two cycles after that.
+
+The ingress has one skid entry. ``fabN_ready`` counts the word that may be
+taken in the current cycle and stays high between frames, so the only word
+ever held there is the second word of a frame started into a ring with one
+free word.
 
 Interfaces inside a port
 ~~~~~~~~~~~~~~~~~~~~~~~~
