@@ -21,7 +21,7 @@ if {$unplaced > 0} {
 # CLOCK DOMAIN OF A FLOP
 # The clock pin is traced back through buffers and gates to the clock
 # controller or mux of its domain, or to a clock port.
-proc clock_domain {block iterm} {
+proc clock_domain {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -76,42 +76,38 @@ proc bus_ports {block name} {
   return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
-# Removes a gate that drives nothing any more, and the tie cells and
-# buffers before it that then drive nothing either.
+# Removes a tie cell, buffer or inverter that drives nothing any more, and
+# those before it that then drive nothing either.
 proc remove_dead_driver {inst} {
+  if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+    return
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      if {[$net getITermCount] > 1 || [$net getBTermCount] > 0} {
-        return
-      }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+      return
     }
   }
   set inputs {}
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend inputs [$iterm getNet]
-    }
-  }
-  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      $iterm disconnect
-      if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-        odb::dbNet_destroy $net
-      }
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $iterm disconnect
+    if {[$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+      odb::dbNet_destroy $net
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $net
     }
   }
   odb::dbInst_destroy $inst
   foreach net $inputs {
-    if {[info commands $net] ne "" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
-      remove_dead_driver [[$net get1stITerm] getInst]
+    set last [$net get1stITerm]
+    if {[$net getITermCount] == 1 && [$net getBTermCount] == 0 && [$last isOutputSignal]} {
+      remove_dead_driver [$last getInst]
     }
   }
-}
-
-proc location {inst} {
-  return [$inst getLocation]
 }
 
 # FLOPS BY DOMAIN
@@ -121,12 +117,12 @@ foreach inst [$block getInsts] {
   if {![is_scan_flop [[$inst getMaster] getName]]} {
     continue
   }
-  set domain [clock_domain $block [$inst findITerm CLK]]
+  set domain [clock_domain [$inst findITerm CLK]]
   if {$domain eq ""} {
     lappend untraced [$inst getName]
     continue
   }
-  lassign [location $inst] x y
+  lassign [$inst getLocation] x y
   dict lappend flops $domain [list [$inst getName] $inst $x $y]
 }
 if {[llength $untraced] > 0} {
@@ -256,7 +252,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
   set out_cell [odb::dbInst_create $block [$db findMaster $cell] "scan_out_driver_$index"]
   [$out_cell findITerm A] connect $previous_net
   [$out_cell findITerm Y] connect $out_net
-  lassign [location [lindex $order end 1]] x y
+  lassign [[lindex $order end 1] getLocation] x y
   $out_cell setLocation $x $y
   $out_cell setPlacementStatus PLACED
 
@@ -291,7 +287,7 @@ while {[llength $loads] > $fanout} {
     set y_sum 0
     foreach pin $group {
       $pin connect $net
-      lassign [location [$pin getInst]] x y
+      lassign [[$pin getInst] getLocation] x y
       incr x_sum $x
       incr y_sum $y
     }
