@@ -162,7 +162,7 @@ words they are ignored.
 Fabric credits
 --------------
 
-Each class of each port has ``BOUNDARY_DEPTH`` (16) frame credits. At every
+Each class of each port has ``BOUNDARY_DEPTH`` (8) frame credits. At every
 moment
 
     credits held by the fabric + credits owed by the block + frames in the block = ``BOUNDARY_DEPTH``
@@ -337,7 +337,9 @@ raises ``reg_ack`` (with ``reg_rdata`` valid for a read) once the access is
 done; the master drops ``reg_req``; the block drops ``reg_ack``. A new request
 may start once ``reg_ack`` is low. ``reg_addr[9:8]`` selects the port and
 ``reg_addr[7:0]`` the register. Addresses not listed read 0 and ignore
-writes, and are acknowledged.
+writes, and are acknowledged. For a write, ``reg_rdata`` shows the register's
+previous value. A threshold register reads back the value written; the
+clamped value is what the queues use.
 
 .. list-table::
    :header-rows: 1

@@ -153,7 +153,7 @@ One port slice holds:
    * - ``fctx_reg_slave`` (x2)
      - fclk or lclk
      - domain end of the register handshake
-   * - ``fctx_fabric_config``, ``fctx_line_config``
+   * - ``fctx_fabric_regs``, ``fctx_line_regs``
      - fclk, lclk
      - the domain's registers, configured flag, read multiplexer
 
@@ -280,8 +280,17 @@ Sizes
 ``BOUNDARY_DEPTH`` (entries per class boundary queue, a power of two from 8
 to 32, 16 planned) is set after the first synthesis to come nearest 48,000
 placed cells, allowing about 12,000 cells for scan-shift hold cells, SRAM
-hold cells, port buffers, the trees and repair. The scan chain count K
-follows from the flop count.
+hold cells, port buffers, the trees and repair. The trial synthesis gave
+46,069 cells at 8 entries, 51,069 at 16 and 61,122 at 32, so every depth
+lands above 48,000 once placed and 8 comes nearest: ``BOUNDARY_DEPTH`` is 8.
+A class then holds at most eight frames, which still covers the credit
+round trip of the workload (one frame a class in flight on the line, a few
+waiting). The counts and the runs that gave them are in ``runs/``.
+
+The scan chain count K follows from the flop count: at 8 entries the trial
+synthesis has 11,867 flops, about 4,100 on fclk, 7,300 on lclk and 390 on
+mclk, so five fclk chains, nine lclk chains and one mclk chain of at most 900
+flops give K = 15.
 
 Floorplan
 ---------

@@ -1,6 +1,6 @@
 // One transmit port: fabric ingress, class queues, line scheduler and encoder.
 module fctx_port #(
-  parameter int BOUNDARY_DEPTH = 16
+  parameter int BOUNDARY_DEPTH = 8
 ) (
   input  logic        fclk,
   input  logic        fclk_reset_n,

@@ -1,6 +1,6 @@
 // Two-clock class queue: SRAM ring, boundary queue, owed credits and head read-ahead.
 module fctx_queue #(
-  parameter int BOUNDARY_DEPTH = 16
+  parameter int BOUNDARY_DEPTH = 8
 ) (
   // FABRIC SIDE
   input  logic        fclk,

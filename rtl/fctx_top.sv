@@ -1,7 +1,7 @@
 // Quad transmit block with its register block, clock control and reset synchronizers.
 module fctx_top #(
-  parameter int BOUNDARY_DEPTH = 16,
-  localparam int SCAN_CHAINS = 13
+  parameter int BOUNDARY_DEPTH = 8,
+  localparam int SCAN_CHAINS = 15
 ) (
   input  logic        fclk,
   input  logic        frst_n,
