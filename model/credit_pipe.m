@@ -41,7 +41,7 @@ var
   peer_scr_owed : boolean;
   lost          : Count;                    -- ghost: R_RDYs lost since the last BB_SCr sent
 
--- HELPERS
+-- FUNCTIONS
 
 function bit(value : Arrive; position : Class) : boolean;
 var rest : Arrive;
