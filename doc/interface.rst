@@ -275,7 +275,10 @@ BB credit and R_RDY to SOF
 The available BB credit of a port starts at zero after ``lrst_n``. A write of
 ``LINK_INIT`` sets it to ``CREDIT_LIMIT`` and clears the BB_SC counts and
 the owed R_RDYs, the pending BB_SCs and BB_SCr and the recovery amounts in
-flight. Each SOF sent takes one credit, each received R_RDY
+flight. ``LINK_INIT`` takes effect only while no granted frame is still being
+formed: new grants wait from the write until then, because a frame granted
+before it would reach a peer whose buffers were just counted free. Each frame
+takes one credit when it is granted, a few clocks before its SOF is sent, each received R_RDY
 (``rxN_rrdy`` bit) returns one, and BB_SCr recovery returns lost ones. The
 credit never exceeds ``CREDIT_LIMIT``; a return beyond it is dropped. A
 frame starts only with credit above zero.
@@ -319,6 +322,12 @@ last received BB_SCs; on a BB_SCs it owes (2^N - count) mod 2^N extra R_RDYs
 and clears the count. Events of one line word count in transmission order,
 bit 1 first, so an R_RDY and a BB_SCr in one word count differently in the
 two orders. With N = 0 no BB_SC is sent and received ones are ignored.
+
+BB_SC recovers at most 2^N - 1 lost frames or R_RDYs per window. Losses
+beyond that (at credit 2 and N = 1, an R_RDY, a SOF and the BB_SCs after it)
+can leave the credit at zero for good; only a link reset outside the block
+followed by ``LINK_INIT`` restarts the port. An R_RDY that the limit drops
+still counts in the BB_SCr window.
 
 PCS pacing
 ~~~~~~~~~~
@@ -423,9 +432,9 @@ as a snapshot taken when the read reaches the lclk domain.
 
 Outcomes where requests meet:
 
-- A write and the data path's own update of one register in one cycle
-  (``LINK_INIT`` against an R_RDY or a SOF): the write wins, and the event of
-  that cycle is lost.
+- ``LINK_INIT`` and an R_RDY or a returned credit in the cycle it takes
+  effect: ``LINK_INIT`` wins, and the event of that cycle is lost. No grant
+  falls in that cycle.
 - A counter read and an increment in one cycle: the snapshot holds the value
   before the increment.
 - A ``CREDIT_LIMIT`` write below the available credit lowers the available

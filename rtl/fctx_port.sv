@@ -73,6 +73,7 @@ module fctx_port #(
   logic [11:0]      credit_limit;
   logic [3:0]       bb_sc_n;
   logic             link_init;
+  logic             link_apply;
   logic             link_up;
   logic [11:0]      credit_available;
   logic [1:0]       rrdy_count;
@@ -226,7 +227,7 @@ module fctx_port #(
     .rx_bbscs         (rx_bbscs),
     .rx_frame         (rx_frame),
     .rx_rdy_req       (rx_rdy_req),
-    .link_init        (link_init),
+    .link_init        (link_apply),
     .bb_sc_n          (bb_sc_n),
     .link_up          (link_up),
     .rrdy_count       (rrdy_count),
@@ -245,6 +246,7 @@ module fctx_port #(
     .credit_recovered (credit_recovered),
     .credit_limit     (credit_limit),
     .link_init        (link_init),
+    .link_apply       (link_apply),
     .grant            (grant),
     .credit_available (credit_available)
   );
@@ -284,7 +286,7 @@ module fctx_port #(
     .pcs_data       (pcs_data),
     .pcs_ctrl       (pcs_ctrl),
     .bb_sc_n        (bb_sc_n),
-    .link_init      (link_init),
+    .link_init      (link_apply),
     .rdy_request    (rdy_request),
     .rrdy_recovered (rrdy_recovered),
     .start          (start),
