@@ -50,11 +50,11 @@ reason = "asynchronous reset pins, each taken into its own domain by the two flo
 scheme = "other"
 from = ["frst_n", "lrst_n", "mrst_n"]
 modes = ["shift", "capture"]
-reason = "in test mode fctx_reset_sync passes the reset pin straight to its domain, and the tester holds the resets steady through shift and capture"
+reason = "in test mode fctx_reset_sync passes the reset pin straight to its domain, so the pin acts as a tester input whose delay the SDC bounds"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*_xd_q*", "u_frst_sync*sync_out_q*", "u_lrst_sync*sync_out_q*", "u_mrst_sync*sync_out_q*"]
+from = ["*_xd_q*", "u_frst_sync*sync_out_q*", "u_lrst_sync*sync_out_q*"]
 to = ["*sync_meta_q*"]
 reason = "Gray pointers, handshake requests and acknowledges, configured levels and the synchronized resets that each queue takes into its other domain, each bit through a two-flop fctx_sync"
 
@@ -63,6 +63,13 @@ scheme = "qualified"
 from = ["*_xd_q*"]
 to = ["*_cdc_q*"]
 reason = "boundary-queue entries and handshake address, data and read data, held while the Gray pointer or the synchronized request or acknowledge that enables their capture says they are stable"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["capture"]
+reason = "the last flop of an fclk or lclk chain to its scan output: the tester strobes scan_out only in shift, after scan_en has risen again and many functional cycles after the capture pulse"
 
 # SCAN
 [[inserted]]
