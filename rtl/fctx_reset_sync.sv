@@ -17,6 +17,22 @@ module fctx_reset_sync (
     sync_out_q <= sync_meta_q;
   end
 
-  assign rst_sync_n = test_mode ? rst_n : sync_out_q;
+  // TEST BYPASS
+  // Built from kit cells so that synthesis can't fold the pin into the
+  // functional term: with test_mode low the pin must reach no flop.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_SL u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_SL u_bypass (
+    .A1 (sync_out_q),
+    .A2 (test_mode_n),
+    .B1 (rst_n),
+    .B2 (test_mode),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
