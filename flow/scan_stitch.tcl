@@ -280,7 +280,7 @@ while {[llength $loads] > $fanout} {
     set group [lrange $loads $first [expr {$first + $fanout - 1}]]
     set name "scan_en_tree_${level}_[expr {$first / $fanout}]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     lappend tree $buffer $net
     set x_sum 0
