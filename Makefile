@@ -120,3 +120,21 @@ check-floorplan-bad:
 	fi
 
 include model/model.mk
+
+# SIGN-OFF RUNS
+# Each run gets its own folder, since a run empties its folder first.
+SIGNOFF_CONFIG := signoff/fctx.toml
+SIGNOFF_THREADS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function
+
+signoff-early: $(PLACE_DIR)/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+ci: signoff-function place equiv signoff-early check-floorplan check-floorplan-bad
+	@echo "ci: all checks passed"
+
+.PHONY: signoff-function signoff-early ci
