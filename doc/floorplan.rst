@@ -1,0 +1,83 @@
+Floorplan
+=========
+
+The floorplan follows the data flow: fabric words enter on the west edge, are
+written into the twelve SRAMs in the middle, and leave from the line logic on
+the east edge. Each port keeps one horizontal band from its west pins to its
+east pins. The scripts are ``flow/floorplan.tcl`` (outline), ``flow/pins.tcl``,
+``flow/macros.tcl``, ``flow/taps.tcl`` and ``flow/pdn.tcl``, and each finds its
+objects by query and prints what it derived.
+
+Outline
+-------
+
+The core is sized from the synthesized netlist at 53% utilization of cells
+and macros, 1.6 times wider than tall. The figures below are from the
+placement run r02 (``runs/``), at ``BOUNDARY_DEPTH`` 8.
+
+=============================  ==============
+item                           value
+=============================  ==============
+standard cells (synthesis)     7,015.4 um2
+growth from the scan flops     863.9 um2 (11,851 flops)
+macros (12 x 8.36 x 33.6 um)   3,370.8 um2
+core at 53%                    21,226.5 um2
+core                           184.518 x 115.290 um
+die (2.16 um margin)           188.838 x 119.610 um
+=============================  ==============
+
+The scan growth is counted before the swap, because the swap comes after the
+floorplan and would otherwise push the utilization past 53%. The outline is
+fixed at RTL freeze; until then it follows each synthesis.
+
+Pins
+----
+
+Port N's fabric pins (76) sit on the west edge and its PCS and receive pins
+(76) on the east edge, in one band of a quarter of the height, port 0
+northmost, at a pitch of 0.288 um on the vertical layers. ``fclk`` and
+``frst_n`` sit at mid-height on the west edge, ``lclk`` and ``lrst_n`` on
+the east edge. The register and test pins (114) spread along the north edge at
+0.96 um. That is 306 pins on each side edge and 114 on the north edge.
+
+Macros
+------
+
+The 12 macros stand upright in two rows of six, row A (ports 0 and 1) centred
+in the north half and row B (ports 2 and 3) in the south half, so that each
+port's macros lie in or next to its band. In each row the macros form three
+back-to-back pairs: the west macro of a pair is placed R0 with its pins on the
+west edge and the east one MY with its pins on the east edge. The outer pin
+edges face the fabric logic and the line logic, and the inner pin edges of
+neighbouring pairs face each other across a channel of 20.52 um, which holds
+the SRAM interface registers and their hold cells.
+
+=========================  =========
+item                       value
+=========================  =========
+row width                  91.2 um
+channel between pairs      20.52 um
+row shift west of centre   10 um
+row A, row B lower edge    71.82 um, 14.31 um
+halo                       1.0 x 1.08 um
+=========================  =========
+
+A row is 3 x 2 x 8.36 + 2 x 20.52 = 91.2 um wide and leaves 56.7 um of core
+to the east for the denser lclk logic and 36.6 um to the west for the fabric
+side (review item 11).
+
+Regions
+-------
+
+Each region is held at 65% utilization or less; ``make check-floorplan``
+measures them on the placed design. In run r02 the fullest region was a
+channel of row A at 57.3%, the line side of port 1 was at 54.2% and the
+region between the rows at 41.9%.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails under the cells, M5 and M6 straps over the whole
+core and over the macros, where they reach the macros' M4 supply stripes, M7
+straps, and M8 and M9 straps that are the block's supply pins for the switch
+top. Signals route on M2 to M7; M1 carries only the cells' own pins and rails.
