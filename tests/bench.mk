@@ -1,0 +1,56 @@
+# TOP-LEVEL TESTBENCH
+# make bench builds the testbench with Verilator and runs every run listed
+# in design.json, the same runs that sign-off makes.
+
+BENCH_BUILD := build/bench
+BENCH_JOBS ?= 4
+BENCH_BINARY := $(BENCH_BUILD)/Vfctx_tb
+BENCH_SOURCES := tb/fctx_ref_pkg.sv tb/fctx_tb.sv
+BENCH_MODELS := models/fakeregfile_128x64.v
+BENCH_JSON ?= design.json
+
+bench_json = $(shell python3 -c "import json; d = json.load(open('$(BENCH_JSON)')); print($(1))")
+BENCH_RTL := $(call bench_json,' '.join(d['files']))
+BENCH_PERIOD := $(call bench_json,d['clocks'][0]['period_ns'])
+
+# Kit cells of the clock controllers, with their SLVT names
+ifndef OCC_CELLS
+include tests/occ/occ.mk
+endif
+
+.PHONY: bench
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS) $(OCC_CELLS) $(OCC_WAIVER) $(BENCH_JSON) tests/bench.mk
+	mkdir -p $(BENCH_BUILD)
+	verilator --binary --timing -O2 -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps --build-jobs $(BENCH_JOBS) \
+	  --top-module fctx_tb -Mdir $(BENCH_BUILD)/obj -o ../Vfctx_tb \
+	  $(OCC_WAIVER) $(OCC_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+
+# A run passes when its last line of its own is BENCH PASS and it printed no
+# BENCH FAIL; the simulator's closing report is left out.
+bench: $(BENCH_BINARY)
+	@python3 -c 'import json; [print(args) for args in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]]' \
+	  > $(BENCH_BUILD)/runs.txt
+	@test -s $(BENCH_BUILD)/runs.txt || { echo "bench: no runs listed in $(BENCH_JSON)"; exit 1; }
+	@status=0; passed=0; failed=0; total_start=$$(date +%s%N); \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  log=$(BENCH_BUILD)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BINARY) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1 < /dev/null; \
+	  code=$$?; \
+	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	  last=$$(grep -v '^- \|^\[[0-9]*\] %\|^%' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); \
+	    printf '%-28s PASS %6d ms  %s\n' "$$name" "$$milliseconds" "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    failed=$$((failed + 1)); status=1; \
+	    printf '%-28s FAIL %6d ms  see %s\n' "$$name" "$$milliseconds" "$$log"; \
+	    grep -m 5 'BENCH FAIL\|%Error' $$log | sed 's/^/    /'; \
+	  fi; \
+	done < $(BENCH_BUILD)/runs.txt; \
+	echo "bench: $$((($$(date +%s%N) - total_start) / 1000000)) ms in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
