@@ -66,15 +66,29 @@
   "bench": {
     "top": "fctx_tb",
     "files": [
+      "tb/fctx_ref_pkg.sv",
       "tb/fctx_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": []
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=short_frames",
+      "+test=credit",
+      "+test=recovery",
+      "+test=delimiters",
+      "+test=pcs_pacing",
+      "+test=registers",
+      "+test=reset_fabric",
+      "+test=reset_line",
+      "+test=reset_register",
+      "+test=model_cases"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "tb/fctx_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64"
   ],
