@@ -229,6 +229,11 @@ package fctx_ref_pkg;
         words.push_back({random.next()});
       pause_after = -1;
       pause_cycles = 0;
+      started = 0;
+      fabric_done = 0;
+      doomed = 0;
+      may_abort = 0;
+      words_sent = 0;
       eligible_progress = -1;
       end_cycle = -1;
       sof_cycle = -1;
@@ -490,12 +495,14 @@ package fctx_ref_pkg;
         return;
       lost = (window() - frame_window) % window();
       owed += lost;
+      if (owed - sent_rrdy > 65535)
+        owed = sent_rrdy + 65535;
       rrdy_recovered += 16'(lost);
       frame_window = 0;
     endfunction
 
     function void rdy_request();
-      if (link_up)
+      if (link_up && owed - sent_rrdy < 65535)
         owed++;
     endfunction
 

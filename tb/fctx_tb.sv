@@ -149,6 +149,7 @@ module fctx_tb;
   longint last_sof_cycle[PORTS];
   longint last_eof_cycle[PORTS];
   CycleQueue sof_cycles[PORTS];
+  CycleQueue sof_gaps[PORTS];
 
   // link peer
   EventQueue rx_stream[PORTS];
@@ -176,6 +177,7 @@ module fctx_tb;
 
   // register master
   bit register_busy;
+  logic [31:0] write_data_returned;
   int register_reset_cycles;
 
   // line words printed for this port
@@ -211,6 +213,7 @@ module fctx_tb;
     line_reset_cycles = 0;
     register_busy = 0;
     register_reset_cycles = 0;
+    write_data_returned = 0;
     feeding = 0;
     figure_lclk_per_frame = 0;
     figure_rrdy_to_sof = 0;
@@ -257,6 +260,7 @@ module fctx_tb;
       last_sof_cycle[port] = -1;
       last_eof_cycle[port] = -1;
       sof_cycles[port] = new();
+      sof_gaps[port] = new();
       rx_stream[port] = new();
       rdy_due[port] = new();
       peer_auto[port] = 1;
@@ -526,6 +530,8 @@ module fctx_tb;
       last_sof_cycle[port] = line_cycle;
       cycles = sof_cycles[port];
       cycles.items.push_back(line_cycle);
+      cycles = sof_gaps[port];
+      cycles.items.push_back(model[port].last_gap);
       peer_took_frame[port] = 1;
       if (peer_lose_frames[port] > 0) begin
         peer_lose_frames[port]--;
@@ -743,17 +749,26 @@ module fctx_tb;
 
   // a write that the bench's models follow
   task automatic write_register(int port, logic [7:0] offset, logic [31:0] data);
-    logic [31:0] ignored;
     bit done;
     if (offset == REG_LINK_INIT && data[0])
       model[port].link_init();
-    register_access(1, port, offset, data, ignored, done);
+    register_access(1, port, offset, data, write_data_returned, done);
     if (!done) begin
       registers.write_uncertain(port, offset, data);
       return;
     end
     registers.write(port, offset, data);
     apply_line_config(port);
+  endtask
+
+  // a write whose acknowledge must show the register's previous value
+  task automatic write_register_checked(int port, logic [7:0] offset, logic [31:0] data);
+    logic [31:0] previous;
+    previous = RegisterModel::listed(offset) ? expected_read(port, offset) : 0;
+    write_register(port, offset, data);
+    if (write_data_returned !== previous)
+      fail($sformatf("port %0d register %02h write returned %08h, expected the previous value %08h", port, offset,
+                     write_data_returned, previous));
   endtask
 
   task automatic read_register(int port, logic [7:0] offset, output logic [31:0] data);
@@ -1133,9 +1148,14 @@ module fctx_tb;
       wait_sofs(17, 40000);
     join
 
-    // steady window from the fifth to the seventeenth SOF
+    // steady window from the fifth to the seventeenth SOF, where one R_RDY
+    // owed per frame never lengthens the gap of seven words
     worst = 0;
     for (int port = 0; port < PORTS; port++) begin
+      for (int number = 5; number <= 16; number++)
+        if (sof_gaps[port].items[number] != 7)
+          fail($sformatf("port %0d: gap of %0d words before frame %0d of the workload, expected 7", port,
+                         sof_gaps[port].items[number], number));
       mean = real'(sof_cycles[port].items[16] - sof_cycles[port].items[4]) / 12.0;
       note($sformatf("port %0d: %0.2f line clocks per frame", port, mean));
       if (mean > worst)
@@ -1278,6 +1298,9 @@ module fctx_tb;
       latency = int'(last_sof_cycle[port] - last_rrdy_pin_cycle[port]);
       if (latency > figure_rrdy_to_sof)
         figure_rrdy_to_sof = latency;
+      if (latency > 10)
+        fail($sformatf("port %0d: SOF %0d line clocks after the R_RDY at lclk %0d, at most 10 allowed", port, latency,
+                       last_rrdy_pin_cycle[port]));
       while (model[port].in_frame)
         wait_lclk(1);
     end
@@ -1359,6 +1382,29 @@ module fctx_tb;
     // R_RDY backlog lengthens the gap
     for (int backlog = 3; backlog <= 13; backlog += 5)
       backlog_case(port, backlog);
+
+    // windows longer than 256 events
+    large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 15 : 10);
+  endtask
+
+  // Hundreds of events in one window, both ways, then the BB_SC that closes it.
+  task automatic large_window_case(int port, int bb_sc_n);
+    int count;
+    write_register(port, REG_BB_SC_N, bb_sc_n);
+    peer_auto[port] = 0;
+    link_init(port);
+    count = random.range(260, 400);
+    for (int event_number = 0; event_number < count; event_number += 2) begin
+      rx_push(port, RX_FRAME, 0, line_cycle + 1);
+      rx_push(port, RX_R_RDY, 0, line_cycle + 1);
+      wait_lclk(1);
+    end
+    inject(port, RX_BB_SCS, RX_BB_SCR);
+    drain_port(port, 60000);
+    check_recovery_registers(port);
+    peer_auto[port] = 1;
+    write_register(port, REG_BB_SC_N, 3);
+    link_init(port);
   endtask
 
   // Inject receive events by hand, two to a line word where asked.
@@ -1607,13 +1653,13 @@ module fctx_tb;
           value = 32'(random.next());
           if (offset == REG_CREDIT_LIMIT)
             value[11:0] = 12'(random.range(1, 4095));
-          write_register(number, 8'(offset), value);
+          write_register_checked(number, 8'(offset), value);
           check_register(number, 8'(offset));
         end
     for (int number = 0; number < PORTS; number++)
       for (int offset = 0; offset < 8'h0B; offset++)
         if (RegisterModel::writable(8'(offset)))
-          write_register(number, 8'(offset), RegisterModel::reset_value(8'(offset)));
+          write_register_checked(number, 8'(offset), RegisterModel::reset_value(8'(offset)));
     for (int number = 0; number < PORTS; number++)
       link_init(number);
 
@@ -1623,7 +1669,7 @@ module fctx_tb;
       if (!RegisterModel::listed(8'(offset)))
         offsets.push_back(8'(offset));
     foreach (offsets[position]) begin
-      write_register(port, offsets[position], 32'(random.next()));
+      write_register_checked(port, offsets[position], 32'(random.next()));
       read_register(port, offsets[position], data);
       if (data !== 0)
         fail($sformatf("port %0d unlisted offset %02h reads %08h", port, offsets[position], data));
@@ -1909,6 +1955,36 @@ module fctx_tb;
     feeding = 0;
   endtask
 
+  // Each port offers a frame of one class that starts this many fclk cycles
+  // after lrst_n falls, or before it when negative.
+  task automatic first_word_reset(int index, int offset);
+    Frame frames[PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      while (current[port] != null || fabric_queue[port].items.size() != 0)
+        wait_fclk(1);
+      fabric_enable[port] = 0;
+      frames[port] = make_frame(port, index, random.range(3, 40));
+      send(frames[port]);
+    end
+    wait_fclk(4);
+    if (offset < 0) begin
+      for (int port = 0; port < PORTS; port++)
+        fabric_enable[port] = 1;
+      wait_fclk(-offset);
+    end
+    fork
+      pulse_reset(0, 1, 0, 64);
+      begin
+        if (offset >= 0) begin
+          wait_fclk(offset);
+          for (int port = 0; port < PORTS; port++)
+            fabric_enable[port] = 1;
+        end
+      end
+    join
+    after_line_reset();
+  endtask
+
   // RESET OF THE LINE DOMAIN
   task automatic test_reset_line();
     logic [31:0] value;
@@ -1931,6 +2007,14 @@ module fctx_tb;
       after_line_reset();
       wait_lclk(random.range(300, 500));
     end
+
+    // over the first word of a frame of each class entering the queues
+    feeding = 0;
+    wait_lclk(10);
+    for (int offset = -6; offset <= 6; offset++)
+      for (int index = 0; index < CLASSES; index++)
+        first_word_reset(index, offset);
+    start_feeding();
 
     // over a register write handshake into the line domain
     for (int offset = 0; offset < 12; offset++) begin
