@@ -1393,10 +1393,10 @@ module fctx_tb;
     write_register(port, REG_BB_SC_N, bb_sc_n);
     peer_auto[port] = 0;
     link_init(port);
-    count = random.range(260, 400);
+    count = random.range(700, 900);
     for (int event_number = 0; event_number < count; event_number += 2) begin
-      rx_push(port, RX_FRAME, 0, line_cycle + 1);
-      rx_push(port, RX_R_RDY, 0, line_cycle + 1);
+      rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
+      rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
       wait_lclk(1);
     end
     inject(port, RX_BB_SCS, RX_BB_SCR);
