@@ -40,4 +40,30 @@ layout_command = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1)
 openroad_command = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $(1)
 
 # EQUIVALENCE
+# The reference is the RTL as flat word-level cells, with the macros as boxes
+# and without the ports that the caller names. The caller gives its path.
+equiv_reference_command = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
+  $(addprefix --blackbox ,$(EQUIV_BOXES)) $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) \
+  $(addprefix -I ,$(RTL_INCLUDES)) $(addprefix -D ,$(RTL_DEFINES)) \
+  --threads 4 --findings $(1).findings -o $(1) $(RTL_FILES)
+
+# Synthesis stages guide the search for register pairs.
+EQUIV_HINTS = $(SYNTH_DIR)/stages
+
+# The job is tools/equiv.yaml with the synthesis libraries added. The checker
+# refuses a path through a link and inputs in its own folder, so the caller
+# gives a real folder whose inputs/ holds the designs and hints.
 EQUIV_EXE = eqcheck
+EQUIV_WALL_LIMIT = 360
+comma := ,
+empty :=
+space := $(empty) $(empty)
+equiv_job = { cat tools/equiv.yaml; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(strip $(SYNTH_LIBS)),'$(lib)'))]"; } > $(1)/job.yaml
+equiv_command = (cd $(1) && timeout --kill-after=10 $(EQUIV_WALL_LIMIT) $(EQUIV_EXE) --config job.yaml > run.log 2>&1)
+equiv_verdict = sed -n 's/.*Verdict: //p' $(1)/run.log
+
+# Exit 0 is a proof and 1 a difference. Any other status (no answer within
+# the budget, refused inputs, a failed run) is neither.
+EQUIV_PROVED = 0
+EQUIV_DIFFERENT = 1
