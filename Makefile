@@ -119,6 +119,77 @@ check-floorplan-bad:
 	  echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
 	fi
 
+# EQUIVALENCE
+# The placed netlist is written from the database, and a copy without the
+# scan outputs is proved against the RTL with scan_en held low. Each run has
+# its own folder, whose inputs/ holds the reference, the netlist and the
+# synthesis stages, and it runs in the folder's real path past the build link.
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_BAD_DIR := $(BUILD)/equiv-bad
+EQUIV_BOXES = $(call design_list,["macros"])
+SCAN_OUT_PORT := scan_out
+EQUIV_REMOVED_PORTS = $(SCAN_OUT_PORT)
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R
+
+$(EQUIV_DIR)/inputs/netlist.v: $(PLACE_DIR)/$(TOP).def flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@FCTX_ODB=$(PLACE_DIR)/$(TOP).odb FCTX_NETLIST=$(EQUIV_DIR)/$(TOP).v FCTX_NETLIST_NO_SCAN=$@ \
+	  FCTX_SCAN_OUT=$(SCAN_OUT_PORT) FCTX_PHYSICAL_CELLS='$(PHYSICAL_CELLS)' \
+	  $(call layout_command,flow/write_netlist.tcl) > $(EQUIV_DIR)/write_netlist.log 2>&1 || \
+	  { tail -5 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+
+$(EQUIV_DIR)/inputs/reference.v: $(SYNTH_DIR)/$(TOP).v
+	@mkdir -p $(@D)
+	@$(call equiv_reference_command,$@) > $(EQUIV_DIR)/reference.log 2>&1 || \
+	  { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }
+
+# The folder of a run gets a fresh copy of the synthesis stages and the job.
+define equiv_prepare
+@rm -rf $(1)/inputs/stages $(1)/report.json $(1)/run.log
+@cp -r $(EQUIV_HINTS) $(1)/inputs/stages
+@$(call equiv_job,$(1))
+endef
+
+equiv: $(EQUIV_DIR)/inputs/netlist.v $(EQUIV_DIR)/inputs/reference.v
+	$(call equiv_prepare,$(EQUIV_DIR))
+	@echo "Equivalence of the placed netlist and the RTL in $(EQUIV_DIR)"
+	@start=$$(date +%s); $(call equiv_command,$$(realpath $(EQUIV_DIR))); status=$$?; \
+	  echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s: $$($(call equiv_verdict,$(EQUIV_DIR)))"; \
+	  test $$status -eq $(EQUIV_PROVED)
+
+# A copy of the netlist with one gate changed must be found different. No
+# answer, a refusal or a crash fails this target as well as a proof does.
+equiv-bad: $(EQUIV_DIR)/inputs/netlist.v $(EQUIV_DIR)/inputs/reference.v
+	@rm -rf $(EQUIV_BAD_DIR)
+	@mkdir -p $(EQUIV_BAD_DIR)/inputs
+	@cp $(EQUIV_DIR)/inputs/reference.v $(EQUIV_DIR)/inputs/reference.v.boxes $(EQUIV_BAD_DIR)/inputs/
+	@python3 tests/cases/equiv/plant_fault.py $(EQUIV_DIR)/inputs/netlist.v $(EQUIV_BAD_DIR)/inputs/netlist.v
+	$(call equiv_prepare,$(EQUIV_BAD_DIR))
+	@start=$$(date +%s); $(call equiv_command,$$(realpath $(EQUIV_BAD_DIR))); status=$$?; \
+	  echo "equiv-bad: exit $$status after $$(( $$(date +%s) - start )) s: $$($(call equiv_verdict,$(EQUIV_BAD_DIR)))"; \
+	  if [ $$status -eq $(EQUIV_DIFFERENT) ]; then \
+	    echo "equiv-bad: the planted fault was found, as it must be"; \
+	  else \
+	    echo "equiv-bad: the planted fault was not found"; exit 1; \
+	  fi
+
+# PLACED TIMING
+# Setup at the flow's slow corner, with wires estimated from the placement
+# and ideal clocks, for each mode of the constraints.
+TIMING_MODES := func capture
+
+place-timing: $(PLACE_DIR)/$(TOP).def
+	@libs="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	for mode in $(TIMING_MODES); do \
+	  SIGNOFF_MODE=$$mode FCTX_ODB=$(PLACE_DIR)/$(TOP).odb FCTX_SDC=$(FCTX_SDC) FCTX_LIBS="$$libs" \
+	    FCTX_SET_RC=$(PLATFORM_DIR)/setRC.tcl FCTX_TIMING_REPORT=$(PLACE_DIR)/timing_$$mode.rpt \
+	    $(call layout_command,flow/report_timing.tcl) > $(PLACE_DIR)/timing_$$mode.log 2>&1; \
+	  status=$$?; grep '^place-timing:' $(PLACE_DIR)/timing_$$mode.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(PLACE_DIR)/timing_$$mode.log; exit 1; fi; \
+	done
+
+.PHONY: equiv equiv-bad place-timing
+
 include model/model.mk
 
 # SIGN-OFF RUNS
