@@ -91,7 +91,18 @@ module fctx_ingress (
 
   assign head_word = skid_valid_q ? skid_word_q : pin_word_q;
   assign head_class = skid_valid_q ? skid_class_q : frame_class_next;
-  assign release_word = (skid_valid_q | pin_valid_q) & (queue_space[head_class] != 3'd0);
+  // Code 3 never reaches head_class; the default keeps the index in range.
+  logic [2:0] head_space;
+
+  always_comb begin
+    case (head_class)
+      2'd0: head_space = queue_space[0];
+      2'd1: head_space = queue_space[1];
+      default: head_space = queue_space[2];
+    endcase
+  end
+
+  assign release_word = (skid_valid_q | pin_valid_q) & (head_space != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
