@@ -196,7 +196,7 @@ include model/model.mk
 # Each run gets its own folder, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/fctx.toml
 SIGNOFF_THREADS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function
@@ -204,8 +204,20 @@ signoff-function:
 signoff-early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_THREADS) --out build/signoff/early
 
+# README PICTURE
+# doc/images/fctx_layout.png is generated here from the latest layout and
+# committed, so the README shows the block without a build.
+LAYOUT_PICTURE_DEF ?= $(PLACE_DIR)/$(TOP).def
+
+doc-picture: $(LAYOUT_PICTURE_DEF)
+	@mkdir -p doc/images
+	FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$< FCTX_IMAGE=doc/images/fctx_layout.png FCTX_IMAGE_WIDTH=480 \
+	  $(call openroad_command,flow/picture.tcl) > $(BUILD)/doc_picture.log 2>&1
+
+.PHONY: doc-picture
+
 # CONTINUOUS INTEGRATION
-ci: signoff-function place equiv signoff-early check-floorplan check-floorplan-bad
+ci: signoff-function place place-timing equiv signoff-early check-floorplan check-floorplan-bad
 	@echo "ci: all checks passed"
 
 .PHONY: signoff-function signoff-early ci
