@@ -191,6 +191,7 @@ place-timing: $(PLACE_DIR)/$(TOP).def
 .PHONY: equiv equiv-bad place-timing
 
 include model/model.mk
+include tests/bench.mk
 
 # SIGN-OFF RUNS
 # Each run gets its own folder, since a run empties its folder first.
