@@ -1,8 +1,7 @@
 r02: first placement at the real clocks
 =======================================
 
-The full design at ``BOUNDARY_DEPTH`` 8 (commit b769a6b and the scan-stitch
-and ingress fixes after it) was synthesized, floorplanned, swapped to scan
+The full design at ``BOUNDARY_DEPTH`` 8 (commit fd6ddb9) was synthesized, floorplanned, swapped to scan
 flops, placed, stitched into 15 chains and detail-placed with ``make place``,
 then timed with ``make place-timing`` at the slow corner with the sign-off
 constraints of each mode (5% derates, uncertainty, port budgets), ideal

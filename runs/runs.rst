@@ -30,7 +30,7 @@ clock tree the clocks are ideal.
      - 46,069 / 51,069 / 61,122
      - ``r01-trial-synthesis.rst``
    * - r02
-     - b769a6b+
+     - fd6ddb9
      - detailed placement
      - +141.8 / +35.0 ps
      - 0
