@@ -1229,6 +1229,14 @@ module fctx_tb;
       remote_traffic(2, 40, 12, 0);
       remote_traffic(3, 40, 12, 0);
     join
+
+    // back-to-back short frames of mixed classes on ample credit
+    drain(20000);
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(port, REG_CREDIT_LIMIT, 64);
+      link_init(port);
+      send_random(port, 120, 3, 6);
+    end
   endtask
 
   // R_RDY TO SOF
@@ -1693,10 +1701,10 @@ module fctx_tb;
       cut_probe(3, 1, 121);
     join
     fork
-      fill_probe(0, 0, 0, 12, 1);
-      fill_probe(1, 1, 0, 48, 0);
-      fill_probe(2, 2, 40, 30, 1);
-      fill_probe(3, 0, 40, 64, 0);
+      fill_probes(0);
+      fill_probes(1);
+      fill_probes(2);
+      fill_probes(3);
     join
 
     // CREDIT_LIMIT below the available credit, and its field width
@@ -1719,6 +1727,19 @@ module fctx_tb;
       counter_read_meets(3);
     join
     domain_reset_access();
+  endtask
+
+  // The reset value, a value below the clamp and one inside the range, each
+  // with a frame left in the ring just below and well above the threshold.
+  task automatic fill_probes(int port);
+    int index;
+    index = port % CLASSES;
+    fill_probe(port, index, RESET_FILL_THRESHOLD, 88, 1);
+    fill_probe(port, index, RESET_FILL_THRESHOLD, 112, 0);
+    fill_probe(port, index, 0, 12, 1);
+    fill_probe(port, index, 0, 48, 0);
+    fill_probe(port, index, 40, 30, 1);
+    fill_probe(port, index, 40, 64, 0);
   endtask
 
   // Owed credits come back only while the ring holds fewer words than the
