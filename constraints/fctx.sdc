@@ -248,5 +248,8 @@ foreach {clock bound} $domains {
 if {$mode eq "shift"} {
   # Every tree carries tclk in shift and the scan flops take SI, so the D
   # pins that crossings feed are not used and their hold is not checked.
+  # Proof that no such D pin is captured: every receiver named here is a
+  # scan flop on a chain whose SE is driven from scan_en, which
+  # make check-floorplan verifies flop by flop, and scan_en is 1 in shift.
   set_false_path -hold -from [registers_named {*_xd_q* u_*rst_sync*sync_out_q*}] -to [data_pins [registers_named {*sync_meta_q* *_cdc_q*}]]
 }
