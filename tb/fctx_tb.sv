@@ -1391,12 +1391,13 @@ module fctx_tb;
     for (int backlog = 3; backlog <= 13; backlog += 5)
       backlog_case(port, backlog);
 
-    // windows longer than 256 events
-    large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 15 : 10);
+    // windows longer than 256 events, closed with the BB_SC first or second in its word
+    large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 15 : 10, 0);
+    large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 12 : 14, 1);
   endtask
 
   // Hundreds of events in one window, both ways, then the BB_SC that closes it.
-  task automatic large_window_case(int port, int bb_sc_n);
+  task automatic large_window_case(int port, int bb_sc_n, bit event_first);
     int count;
     write_register(port, REG_BB_SC_N, bb_sc_n);
     peer_auto[port] = 0;
@@ -1407,7 +1408,14 @@ module fctx_tb;
       rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
       wait_lclk(1);
     end
-    inject(port, RX_BB_SCS, RX_BB_SCR);
+    if (event_first) begin
+      inject(port, RX_R_RDY, RX_BB_SCR);
+      inject(port, RX_FRAME, RX_BB_SCS);
+    end
+    else begin
+      inject(port, RX_BB_SCR, RX_R_RDY);
+      inject(port, RX_BB_SCS, RX_FRAME);
+    end
     drain_port(port, 60000);
     check_recovery_registers(port);
     peer_auto[port] = 1;
@@ -1693,12 +1701,12 @@ module fctx_tb;
           end
     check_all_registers();
 
-    // clamped thresholds
+    // clamped thresholds, both ends, every class of every port
     fork
-      cut_probe(0, 0, 0);
-      cut_probe(1, 1, 255);
-      cut_probe(2, 2, 7);
-      cut_probe(3, 1, 121);
+      cut_probes(0);
+      cut_probes(1);
+      cut_probes(2);
+      cut_probes(3);
     join
     fork
       fill_probes(0);
@@ -1729,6 +1737,13 @@ module fctx_tb;
     domain_reset_access();
   endtask
 
+  task automatic cut_probes(int port);
+    for (int index = 0; index < CLASSES; index++) begin
+      cut_probe(port, index, (port + index) % 2 == 0 ? 0 : 7);
+      cut_probe(port, index, (port + index) % 2 == 0 ? 255 : 121);
+    end
+  endtask
+
   // The reset value, a value below the clamp and one inside the range, each
   // with a frame left in the ring just below and well above the threshold.
   task automatic fill_probes(int port);
@@ -1736,10 +1751,12 @@ module fctx_tb;
     index = port % CLASSES;
     fill_probe(port, index, RESET_FILL_THRESHOLD, 88, 1);
     fill_probe(port, index, RESET_FILL_THRESHOLD, 112, 0);
-    fill_probe(port, index, 0, 12, 1);
-    fill_probe(port, index, 0, 48, 0);
     fill_probe(port, index, 40, 30, 1);
     fill_probe(port, index, 40, 64, 0);
+    for (int step = 0; step < CLASSES; step++) begin
+      fill_probe(port, (index + step) % CLASSES, 0, 12, 1);
+      fill_probe(port, (index + step) % CLASSES, 0, 48, 0);
+    end
   endtask
 
   // Owed credits come back only while the ring holds fewer words than the
@@ -1925,6 +1942,30 @@ module fctx_tb;
     rx_push(port, RX_R_RDY, 0, line_cycle, 1);
   endtask
 
+  task automatic tail_drop_reset(int round);
+    Frame frames[PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      while (current[port] != null || fabric_queue[port].items.size() != 0)
+        wait_fclk(1);
+      frames[port] = make_frame(port, (port + round) % CLASSES, 250);
+      send(frames[port]);
+    end
+    for (int port = 0; port < PORTS; port++)
+      while (frames[port].words_sent < 20)
+        wait_fclk(1);
+    pulse_reset(0, 1, 0, 64);
+    after_line_reset();
+    for (int port = 0; port < PORTS; port++)
+      while (frames[port].words_sent < 100 + 30 * round && current[port] == frames[port])
+        wait_fclk(1);
+    pulse_reset(1, 0, 0, 64);
+    wait_lclk(300);
+    for (int port = 0; port < PORTS; port++)
+      send_random(port, 3, 3, 30);
+    for (int port = 0; port < PORTS; port++)
+      drain_port(port, 20000);
+  endtask
+
   // RESET OF THE FABRIC DOMAIN
   task automatic test_reset_fabric();
     logic [31:0] value;
@@ -1960,6 +2001,12 @@ module fctx_tb;
       check_register(offset % PORTS, REG_FILL_THRESHOLD + 8'(offset % CLASSES));
       wait_lclk(random.range(200, 400));
     end
+
+    // frst_n while the tail of a frame cut by lrst_n is being dropped
+    feeding = 0;
+    for (int round = 0; round < 3; round++)
+      tail_drop_reset(round);
+    start_feeding();
 
     // a register write, an R_RDY and a fabric word in the first cycle after
     frst_n = 0;
@@ -2032,9 +2079,9 @@ module fctx_tb;
     // over the first word of a frame of each class entering the queues
     feeding = 0;
     wait_lclk(10);
-    for (int offset = -6; offset <= 6; offset++)
-      for (int index = 0; index < CLASSES; index++)
-        first_word_reset(index, offset);
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = -6; offset <= 6; offset++)
+        first_word_reset((offset + 6 + pass) % CLASSES, offset);
     start_feeding();
 
     // over a register write handshake into the line domain
@@ -2104,6 +2151,25 @@ module fctx_tb;
         check_register(1, REG_CUT_THRESHOLD);
       end
     join
+
+    // every writable register re-sent after both data-path resets
+    feeding = 0;
+    drain(40000);
+    for (int port = 0; port < PORTS; port++) begin
+      write_register(port, REG_CREDIT_LIMIT, random.range(4, 12));
+      write_register(port, REG_BB_SC_N, random.range(0, 3));
+      for (int index = 0; index < CLASSES; index++) begin
+        write_register(port, REG_FILL_THRESHOLD + 8'(index), random.range(16, 128));
+        write_register(port, REG_CUT_THRESHOLD + 8'(index), random.range(24, 40));
+      end
+    end
+    pulse_reset(1, 1, 0, 64);
+    after_line_reset();
+    for (int port = 0; port < PORTS; port++)
+      for (int offset = 0; offset < 8'h0B; offset++)
+        if (RegisterModel::writable(8'(offset)))
+          check_register(port, 8'(offset));
+    start_feeding();
 
     // all three at minimum length, overlapping in a random order
     for (int round = 0; round < 3; round++) begin
