@@ -1396,30 +1396,39 @@ module fctx_tb;
     large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 12 : 14, 1);
   endtask
 
-  // Hundreds of events in one window, both ways, then the BB_SC that closes it.
+  // Hundreds of events in one window, both ways, then the BB_SC that closes
+  // it. The limit is raised above the credit first, so that every returned
+  // credit shows in the available credit.
   task automatic large_window_case(int port, int bb_sc_n, bit event_first);
     int count;
     write_register(port, REG_BB_SC_N, bb_sc_n);
+    write_register(port, REG_CREDIT_LIMIT, 1);
     peer_auto[port] = 0;
     link_init(port);
-    count = random.range(700, 900);
-    for (int event_number = 0; event_number < count; event_number += 2) begin
-      rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
-      rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
-      wait_lclk(1);
+    send_random(port, 1, 3, 4);
+    drain_port(port, 4000);
+    write_register(port, REG_CREDIT_LIMIT, 4095);
+    for (int round = 0; round < 2; round++) begin
+      count = random.range(600, 900);
+      for (int event_number = 0; event_number < count; event_number += 2) begin
+        rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
+        rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
+        wait_lclk(1);
+      end
+      if (event_first) begin
+        inject(port, RX_R_RDY, RX_BB_SCR);
+        inject(port, RX_FRAME, RX_BB_SCS);
+      end
+      else begin
+        inject(port, RX_BB_SCR, RX_R_RDY);
+        inject(port, RX_BB_SCS, RX_FRAME);
+      end
+      drain_port(port, 60000);
+      check_recovery_registers(port);
     end
-    if (event_first) begin
-      inject(port, RX_R_RDY, RX_BB_SCR);
-      inject(port, RX_FRAME, RX_BB_SCS);
-    end
-    else begin
-      inject(port, RX_BB_SCR, RX_R_RDY);
-      inject(port, RX_BB_SCS, RX_FRAME);
-    end
-    drain_port(port, 60000);
-    check_recovery_registers(port);
     peer_auto[port] = 1;
     write_register(port, REG_BB_SC_N, 3);
+    write_register(port, REG_CREDIT_LIMIT, 8);
     link_init(port);
   endtask
 
