@@ -1396,6 +1396,17 @@ module fctx_tb;
     large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 12 : 14, 1);
   endtask
 
+  // mostly R_RDYs and frames, now and then a BB_SC in either half
+  function automatic int window_event();
+    int draw;
+    draw = random.below(400);
+    if (draw == 0)
+      return RX_BB_SCR;
+    if (draw == 1)
+      return RX_BB_SCS;
+    return draw % 2 == 0 ? RX_R_RDY : RX_FRAME;
+  endfunction
+
   // Hundreds of events in one window, both ways, then the BB_SC that closes
   // it. The limit is raised above the credit first, so that every returned
   // credit shows in the available credit.
@@ -1411,8 +1422,8 @@ module fctx_tb;
     for (int round = 0; round < 2; round++) begin
       count = random.range(600, 900);
       for (int event_number = 0; event_number < count; event_number += 2) begin
-        rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
-        rx_push(port, random.below(2) ? RX_FRAME : RX_R_RDY, 0, line_cycle + 1);
+        rx_push(port, window_event(), 0, line_cycle + 1);
+        rx_push(port, window_event(), 0, line_cycle + 1);
         wait_lclk(1);
       end
       if (event_first) begin
