@@ -1392,8 +1392,8 @@ module fctx_tb;
       backlog_case(port, backlog);
 
     // windows longer than 256 events, closed with the BB_SC first or second in its word
-    large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 15 : 10, 0);
-    large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 12 : 14, 1);
+    large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 12 : 10, 0);
+    large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 11 : 12, 1);
   endtask
 
   // mostly R_RDYs and frames, now and then a BB_SC in either half
