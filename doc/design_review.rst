@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Each row below is a fault that they showed
 with a failing case, the fix now in the specification, and the test or run
-that covers it. Rows 15 to 19 come from a second review of the plan. A
+that covers it. Rows 15 to 19 come from a second review of the plan, and row 20
+from the protocol models, which changed the specification. A
 covering test that has not run yet, or that fails, is marked so in
 ``runs/`` and in the README's target table, not here.
 
@@ -53,7 +54,8 @@ covering test that has not run yet, or that fails, is marked so in
      - serious
      - Receive events per transmission word, bit 1 first, counted in that
        order.
-     - link model ``model/link.m``; bench ``test=recovery``
+     - link model ``model/link.m``; bench ``test=recovery`` and
+       ``test=model_cases``
    * - 5
      - A partner sending 36-byte frames returns more R_RDYs than the 6 or 7
        fill words of a busy port carry.
@@ -77,7 +79,7 @@ covering test that has not run yet, or that fails, is marked so in
      - A frame being sent at a flush ends at once with EOFa and still counts;
        a fabric frame cut by a line-side reset is dropped to its last word
        with exactly one credit owed.
-     - bench reset runs
+     - bench ``test=reset_fabric`` and ``test=reset_line``
    * - 8
      - A synchronizing glitch-free mux between tclk and the functional clock
        hangs with tclk stopped after shift, passes extra tclk edges into
@@ -104,7 +106,8 @@ covering test that has not run yet, or that fails, is marked so in
      - Four-phase handshakes with reset state 0 at both ends; configuration
        re-sent after a data-path reset; a read of a domain in reset completes
        with 0.
-     - bench reset runs with register accesses in flight
+     - bench ``test=reset_register``, ``test=reset_fabric`` and
+       ``test=reset_line``, with register accesses in flight
    * - 11
      - Six macros with channels make a row about 92 um wide, leaving the east
        band 42 um for about 3,600 um2 of lclk logic, 79% against 53%.
@@ -149,14 +152,14 @@ covering test that has not run yet, or that fails, is marked so in
      - serious
      - Credit is zero after ``lrst_n`` until ``LINK_INIT``, which the re-send
        excludes; the port sends IDLE only until then.
-     - bench reset runs
+     - bench ``test=reset_fabric`` and ``test=reset_line``
    * - 17
      - ``frst_n`` alone loses the owed count, so credits are lost for good or
        the fabric ends up holding more than the depth.
      - serious
      - ``frst_n`` also resets the fabric's sender, which then holds no
        credit; the block restarts owing ``BOUNDARY_DEPTH`` per class.
-     - bench reset runs with the credit invariant
+     - bench ``test=reset_fabric`` with the credit invariant
    * - 18
      - ``pcsN_ready`` registered at its pin loses one word and repeats the
        next at every single-cycle stall.
@@ -171,5 +174,15 @@ covering test that has not run yet, or that fails, is marked so in
      - serious
      - Reset synchronizers assert and release on a clock edge; the minimum
        reset lengths include the added cycles.
-     - bench reset runs at minimum length; timing of the reset paths in the
-       SDC
+     - bench reset runs at minimum length; the reset bound of the SDC and
+       sign-off ``crossings`` (reset scheme)
+   * - 20
+     - ``LINK_INIT`` in the cycle of a grant, or while a granted frame is
+       still being formed, sets the credit to the limit although that frame
+       will take a peer buffer, so the peer gets one frame more than it has
+       buffers (found by the credit pipeline model).
+     - serious
+     - ``LINK_INIT`` waits until no granted frame is being formed and holds
+       new grants meanwhile.
+     - ``model/credit_pipe.m``; bench ``test=registers`` (``LINK_INIT``
+       written while SOFs and R_RDYs go on)
