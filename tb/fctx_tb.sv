@@ -14,6 +14,9 @@ module fctx_tb;
   localparam int RX_BB_SCR = 1;
   localparam int RX_BB_SCS = 2;
   localparam int RX_FRAME = 3;
+  // both flags in one transmission word, which the spec counts event first
+  localparam int RX_R_RDY_BB_SCR = 4;
+  localparam int RX_FRAME_BB_SCS = 5;
 
   localparam int REMOTE_GOOD = 0;
   localparam int REMOTE_LOST = 1;
@@ -651,6 +654,14 @@ module fctx_tb;
         RX_R_RDY: rrdy[slot] = 1;
         RX_BB_SCR: bb_scr[slot] = 1;
         RX_BB_SCS: bb_scs[slot] = 1;
+        RX_R_RDY_BB_SCR: begin
+          rrdy[slot] = 1;
+          bb_scr[slot] = 1;
+        end
+        RX_FRAME_BB_SCS: begin
+          frame[slot] = 1;
+          bb_scs[slot] = 1;
+        end
         default: frame[slot] = 1;
       endcase
     end
@@ -676,6 +687,15 @@ module fctx_tb;
           end
           RX_BB_SCR: model[port].rx_bb_scr(line_cycle);
           RX_BB_SCS: model[port].rx_bb_scs();
+          RX_R_RDY_BB_SCR: begin
+            model[port].rx_rrdy(line_cycle);
+            last_rrdy_pin_cycle[port] = line_cycle;
+            model[port].rx_bb_scr(line_cycle);
+          end
+          RX_FRAME_BB_SCS: begin
+            model[port].rx_frame();
+            model[port].rx_bb_scs();
+          end
           default: model[port].rx_frame();
         endcase
       end
@@ -1404,6 +1424,10 @@ module fctx_tb;
       return RX_BB_SCR;
     if (draw == 1)
       return RX_BB_SCS;
+    if (draw == 2)
+      return RX_R_RDY_BB_SCR;
+    if (draw == 3)
+      return RX_FRAME_BB_SCS;
     return draw % 2 == 0 ? RX_R_RDY : RX_FRAME;
   endfunction
 
@@ -1434,6 +1458,8 @@ module fctx_tb;
         inject(port, RX_BB_SCR, RX_R_RDY);
         inject(port, RX_BB_SCS, RX_FRAME);
       end
+      inject(port, round == 0 ? RX_R_RDY_BB_SCR : -1, round == 0 ? -1 : RX_R_RDY_BB_SCR);
+      inject(port, round == 0 ? -1 : RX_FRAME_BB_SCS, round == 0 ? RX_FRAME_BB_SCS : -1);
       drain_port(port, 60000);
       check_recovery_registers(port);
     end
