@@ -71,7 +71,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
