@@ -346,7 +346,6 @@ package fctx_ref_pkg;
     // results for the bench
     int sofs[CLASSES];
     Frame last_frame;
-    bit last_aborted;
     int last_gap;
     int last_gap_primitives;
     int sof_count;
@@ -740,7 +739,6 @@ package fctx_ref_pkg;
       Frame candidate;
       FrameQueue queue;
       last_frame = null;
-      last_aborted = 0;
       in_frame = 0;
       last_eof_index = word_index;
       gap_primitives = 0;
@@ -771,7 +769,6 @@ package fctx_ref_pkg;
         report_mismatch(candidate, word, cycle);
       last_frame = candidate;
       candidate.outcome = result;
-      last_aborted = result == 2;
       if (result == 2 && word_index % 2 == 0)
         fail($sformatf("%s %s cut short with EOFa in an upper half", where(cycle), candidate.name()));
       if (result == 2) begin

@@ -135,7 +135,6 @@ module fctx_tb;
   int in_block[PORTS][CLASSES];
   longint ring_words[PORTS][CLASSES];
   int fabric_reset_cycles;
-  int credit_pulses[PORTS][CLASSES];
 
   // PCS sink
   int ready_mode[PORTS];
@@ -162,7 +161,6 @@ module fctx_tb;
   int peer_delay_high[PORTS];
   int peer_window[PORTS];
   int peer_rrdy_sent[PORTS];
-  int peer_frames_seen[PORTS];
   bit peer_took_frame[PORTS];
   int peer_lose_frames[PORTS];
   int peer_lose_rrdy[PORTS];
@@ -187,7 +185,6 @@ module fctx_tb;
   int trace_port;
 
   // figures
-  real figure_lclk_per_frame;
   int figure_rrdy_to_sof;
 
   // INITIAL VALUES
@@ -218,7 +215,6 @@ module fctx_tb;
     register_reset_cycles = 0;
     write_data_returned = 0;
     feeding = 0;
-    figure_lclk_per_frame = 0;
     figure_rrdy_to_sof = 0;
     registers = new();
     for (int port = 0; port < PORTS; port++) begin
@@ -248,7 +244,6 @@ module fctx_tb;
         held[port][index] = 0;
         in_block[port][index] = 0;
         ring_words[port][index] = 0;
-        credit_pulses[port][index] = 0;
       end
       ready_mode[port] = READY_ALWAYS;
       ready_percent[port] = 100;
@@ -271,7 +266,6 @@ module fctx_tb;
       peer_delay_high[port] = 80;
       peer_window[port] = 0;
       peer_rrdy_sent[port] = 0;
-      peer_frames_seen[port] = 0;
       peer_took_frame[port] = 0;
       peer_lose_frames[port] = 0;
       peer_lose_rrdy[port] = 0;
@@ -376,7 +370,6 @@ module fctx_tb;
     for (int index = 0; index < CLASSES; index++)
       if (credit[index]) begin
         held[port][index]++;
-        credit_pulses[port][index]++;
         if (held[port][index] + in_block[port][index] > BOUNDARY_DEPTH)
           fail($sformatf("port %0d fclk %0d: class %0d credit invariant broken, fabric holds %0d with %0d frames in the block",
                          port, fabric_cycle, index, held[port][index], in_block[port][index]));
@@ -545,7 +538,6 @@ module fctx_tb;
     end
     if (events & EV_EOF) begin
       last_eof_cycle[port] = line_cycle;
-      peer_frames_seen[port]++;
       if (model[port].last_frame != null && !model[port].last_frame.doomed)
         for (int index = 0; index < CLASSES; index++)
           if (index == model[port].last_frame.index)
@@ -1181,7 +1173,6 @@ module fctx_tb;
       if (mean > worst)
         worst = mean;
     end
-    figure_lclk_per_frame = worst;
     $display("FIGURE lclk_per_frame %0.2f", worst);
   endtask
 
