@@ -256,8 +256,9 @@ clocks. Without frames the line carries IDLE and primitive signals.
 Primitive signals (R_RDY, BB_SCs, BB_SCr) take the place of IDLEs. The two
 transmission words before each SOF are IDLE, so a gap of six carries at most
 four primitive signals and a gap of seven at most five. Each slot takes, in
-this order: a BB_SCr that is due (it follows the R_RDY that completed its
-count in the next slot, which may be the first slot of the next gap), a
+this order: a BB_SCr that is due (it takes the very next slot after the
+R_RDY that completed its count, which is the first slot of the next gap when
+the two IDLEs before a SOF come between), a
 BB_SCs that is due (it falls due at the SOF of the 2^N-th frame and goes in
 that frame's gap), then an owed R_RDY.
 
@@ -460,7 +461,9 @@ Resets
 Each reset pin is synchronized in its own domain by two flops that both
 assert and release on a clock edge, so its clock must run while the pin is
 low. Minimum lengths: ``frst_n`` and ``lrst_n`` 64 ns, ``mrst_n`` 100 ns.
-They may be asserted in any order and overlap.
+They may be asserted in any order and overlap. From the 13th fclk cycle
+after any reset pin falls, ``fabN_ready`` is low and no credit is returned,
+until the port is out of reset and configured again.
 
 - ``frst_n`` alone: the fabric side of all four ports clears, with its
   fabric sender (section Fabric credits). The line side of each queue sees it
@@ -469,7 +472,8 @@ They may be asserted in any order and overlap.
   counters are kept.
 - ``lrst_n`` alone: the line side clears, its configuration returns to the
   reset values, the available credit is zero, and ``pcsN_data`` shows IDLE
-  with both ``pcsN_ctrl`` bits set from the first clock of the reset. The
+  with both ``pcsN_ctrl`` bits set from the fifth line clock after the pin
+  falls (two synchronizer stages and the output register). The
   fabric side keeps ``fabN_ready`` low, drops every queued frame and owes its
   credit; a frame that the fabric had started is dropped up to its last word,
   which the fabric sends once ``fabN_ready`` rises again, and owes exactly one
