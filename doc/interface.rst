@@ -480,8 +480,9 @@ until the port is out of reset and configured again.
   credit.
 - ``mrst_n`` alone: the register block clears, its copies return to the reset
   values, and ``reg_ack`` stays low until the reset ends. Traffic goes on with
-  the configuration held in the data path. A handshake in flight ends without
-  effect.
+  the configuration held in the data path. A write in flight has either taken
+  effect in its domain or not, since the domain may already have taken it;
+  software reads the register back to know.
 - After ``frst_n`` or ``lrst_n`` the register block re-sends that domain's
   whole configuration from its copies, and the port stays idle until the
   re-send is done (``fabN_ready`` low and no credit returned, or IDLE only).
