@@ -36,6 +36,20 @@ synth_command = SYNTH_TOP='$(TOP)' \
 LAYOUT_EXE = /usr/local/bin/laypnr
 layout_command = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1)
 
+# LAYOUT AFTER PLACEMENT
+# The tree builder's own limits, which OpenROAD's lacks: the trees keep half
+# of the 80 ps of skew, the rest being for the SRAM clock pins clocked one
+# level early, and aim at 55 ps of slew at the slow corner, under the 60 ps
+# limit at the typical one.
+export FCTX_TOOL_CTS_ARGS = -max_skew 40 -max_slew 55
+# laypnr's commands that the global-routing hook sources.
+export FCTX_TOOL_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/global_route.tcl
+# Lines of laypnr's stage logs that the make targets print: the tree's
+# latency and skew, overflow and the tightest area, and the router's markers.
+layout_log_cts = CTS-0901
+layout_log_grt = GRT-9010|GRT-9011
+layout_log_route = Violations left|Total wire length =
+
 # PICTURES AND OWN CHECKS (OpenROAD)
 openroad_command = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $(1)
 
