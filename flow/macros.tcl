@@ -43,11 +43,66 @@ set row_x [expr {([$core xMin] + [$core xMax]) / 2 - round($::env(FCTX_MACRO_WES
 set row_x [snap $row_x $core_xmin $site_width]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 
+# PIN TRACKS
+# The macro's pins are reached along their layer's horizontal tracks, so a
+# row's height must put them on a horizontal track as well as on a whole row,
+# which holds at every least common multiple of the row height and the track
+# pitch. Across, each macro goes to the nearest place at which its pins lie
+# midway between two vertical tracks of the layer above. A track through the
+# pins made the router stack the vias of all pins of a column on it, and left
+# hundreds of spacing faults at each such macro; midway, each pin leaves on a
+# horizontal track of its own. The two macros of a pair then stand a little
+# apart, at least the widest spacing of the layers that they obstruct.
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    break
+  }
+}
+set pin_layer [$pin_box getTechLayer]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+set via_layer [[$pin_layer getUpperLayer] getUpperLayer]
+lassign [[$block findTrackGrid $via_layer] getGridPatternX 0] via_track_origin via_track_count via_track_step
+set pin_x_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set midway [expr {$via_track_origin + $via_track_step / 2}]
+set pair_gap 0
+for {set layer [[ord::get_db_tech] findRoutingLayer 1]} {$layer ne "NULL"} {set layer [$layer getUpperLayer]} {
+  if {[$layer getType] eq "ROUTING"} {
+    set pair_gap [expr {max($pair_gap, [$layer getSpacing])}]
+  }
+  if {$layer eq $pin_layer} {
+    break
+  }
+}
+
+# Least x at or above a given one that puts pins at this offset midway.
+proc pins_midway {x offset midway step} {
+  set phase [expr {($x + $offset - $midway) % $step}]
+  return [expr {$phase == 0 ? $x : $x + $step - $phase}]
+}
+
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc gcd {a b} {
+  return [expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]}]
+}
+set row_step [expr {$row_height * $track_step / [gcd $row_height $track_step]}]
+set row_origin ""
+for {set rows 0} {$rows * $row_height < $row_step} {incr rows} {
+  set y [expr {$core_ymin + $rows * $row_height}]
+  if {($y + $pin_centre - $track_origin) % $track_step == 0} {
+    set row_origin $y
+    break
+  }
+}
+if {$row_origin eq ""} {
+  error "macros: no row puts the pins of $::env(FCTX_MACRO_MASTER) on [$pin_layer getName] tracks"
+}
+
 # Row A (ports 0 and 1) is centred in the north half, row B (ports 2 and 3) in
 # the south half, in the bands of their pins.
 set row_y {}
 foreach centre [list [expr {$core_ymin + 3 * $core_height / 4}] [expr {$core_ymin + $core_height / 4}]] {
-  lappend row_y [snap [expr {$centre - $macro_height / 2}] $core_ymin $row_height]
+  lappend row_y [snap [expr {$centre - $macro_height / 2}] $row_origin $row_step]
 }
 
 puts [format "macros: rows %.3f um wide from x %.3f, channels %.3f um, rows at y %.3f and %.3f" \
@@ -59,9 +114,15 @@ for {set index 0} {$index < 12} {incr index} {
   set row_index [expr {$index / 6}]
   set slot [expr {$index % 6}]
   set pair [expr {$slot / 2}]
-  set x [expr {$row_x + $pair * $pair_step + ($slot % 2) * $macro_width}]
   set y [lindex $row_y $row_index]
-  set orientation [expr {$slot % 2 == 0 ? "R0" : "MY"}]
+  if {$slot % 2 == 0} {
+    set orientation R0
+    set x [pins_midway [expr {$row_x + $pair * $pair_step}] $pin_x_centre $midway $via_track_step]
+    set pair_east [expr {$x + $macro_width}]
+  } else {
+    set orientation MY
+    set x [pins_midway [expr {$pair_east + $pair_gap}] [expr {$macro_width - $pin_x_centre}] $midway $via_track_step]
+  }
   if {$x % round($grid) != 0 || $y % round($grid) != 0} {
     error "macros: [$inst getName] off the manufacturing grid"
   }
