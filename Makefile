@@ -97,6 +97,78 @@ $(PLACE_DIR)/$(TOP).def: $(PLACE_DIR)/inputs.sha
 	@mv $@.new $@
 	@cat $(PLACE_DIR)/cell_counts.txt
 
+# CLOCK TREE, ROUTING AND GDS
+# Each stage saves its database here and prints the lines of its log that a
+# run record takes. Global routing is a target of its own, so that overflow
+# and timing can be judged before the detailed route.
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/fctx/base
+stage_time = sed -n 's/^Elapsed time: \([0-9:.]*\).*/$(1): \1 elapsed/p' $(ORFS_LOGS)/$(1).log
+
+CTS_DIR := $(BUILD)/cts
+CTS_INPUTS := flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/stage_report.tcl
+
+cts: $(CTS_DIR)/$(TOP).def
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(PLACE_DIR)/inputs.sha $(CTS_INPUTS),)
+
+$(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(CTS_DIR)/$(TOP).odb
+	@FCTX_ODB=$(CTS_DIR)/$(TOP).odb FCTX_DEF=$@ $(call layout_command,flow/write_def.tcl) > $(CTS_DIR)/write_def.log 2>&1
+	@grep -E '^clock tree: [0-9]+ cells added|$(layout_log_cts)|worst slack' $(ORFS_LOGS)/4_1_cts.log | tail -12
+	@$(call stage_time,4_1_cts)
+
+ROUTE_DIR := $(BUILD)/route
+GRT_INPUTS := flow/global_route_pre.tcl flow/global_route_post.tcl $(FCTX_TOOL_GLOBAL_ROUTE_TCL)
+ROUTE_INPUTS := flow/detail_route_post.tcl
+
+grt: $(ROUTE_DIR)/$(TOP)_grt.odb
+
+$(ROUTE_DIR)/grt.sha: $(CTS_DIR)/$(TOP).def FORCE
+	$(call stamp,$(CTS_DIR)/inputs.sha $(GRT_INPUTS),)
+
+$(ROUTE_DIR)/$(TOP)_grt.odb: $(ROUTE_DIR)/grt.sha
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	@grep -E '$(layout_log_grt)|worst slack' $(ORFS_LOGS)/5_1_grt.log | tail -10
+	@$(call stage_time,5_1_grt)
+
+route: $(ROUTE_DIR)/$(TOP).def
+
+$(ROUTE_DIR)/route.sha: $(ROUTE_DIR)/$(TOP)_grt.odb FORCE
+	$(call stamp,$(ROUTE_DIR)/grt.sha $(ROUTE_INPUTS),)
+
+$(ROUTE_DIR)/$(TOP).def: $(ROUTE_DIR)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(ROUTE_DIR)/$(TOP).odb
+	@FCTX_ODB=$(ROUTE_DIR)/$(TOP).odb FCTX_DEF=$@ $(call layout_command,flow/write_def.tcl) > $(ROUTE_DIR)/write_def.log 2>&1
+	@grep -E '$(layout_log_route)|^detailed route:' $(ORFS_LOGS)/5_2_route.log | tail -4
+	@$(call stage_time,5_2_route)
+
+# The final database and DEF are written before extraction, which drops the
+# router's patches; the GDS is streamed from that DEF.
+FINAL_DIR := $(BUILD)/final
+FINAL_INPUTS := flow/final_pre.tcl flow/final_post.tcl
+
+final: $(FINAL_DIR)/$(TOP).gds
+
+$(FINAL_DIR)/$(TOP).def: $(FINAL_DIR)/$(TOP).gds ;
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DIR)/$(TOP).def FORCE
+	$(call stamp,$(ROUTE_DIR)/route.sha $(FINAL_INPUTS),)
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/inputs.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(ORFS_RESULTS)/6_final.gds $@
+	@grep -E 'worst slack' $(ORFS_LOGS)/6_report.log | tail -8
+	@$(call stage_time,6_report)
+
+.PHONY: cts grt route final
+
 # FLOORPLAN AND SCAN CHECK
 check_command = FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$(1) FCTX_CONFIG=$(2) \
   $(call openroad_command,scripts/check_floorplan.tcl)
@@ -208,7 +280,7 @@ signoff-early: $(PLACE_DIR)/$(TOP).def
 # README PICTURE
 # doc/images/fctx_layout.png is generated here from the latest layout and
 # committed, so the README shows the block without a build.
-LAYOUT_PICTURE_DEF ?= $(PLACE_DIR)/$(TOP).def
+LAYOUT_PICTURE_DEF ?= $(FINAL_DIR)/$(TOP).def
 
 doc-picture: $(LAYOUT_PICTURE_DEF)
 	@mkdir -p doc/images

@@ -62,3 +62,38 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.58
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# Each fast tree starts at its controller's mux and is built of SLVT buffers
+# with its wiring on M5 and above. The SRAM clock pins are hung on the
+# register trees after the build, and timing is repaired on both corners once
+# the constraints have been read again with the tree in place.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Repair runs in the flow mode, where the capture mode's tclk port budgets
+# count from another mean arrival; a 5 ps margin covers the difference.
+export HOLD_SLACK_MARGIN = 5
+export FCTX_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
+# Data inputs without a buffer of their own get one, kept through repair.
+export FCTX_INPUT_BUFFER = BUFx2_ASAP7_75t_R
+export FCTX_CLOCK_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export FCTX_CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export FCTX_CLOCK_LAYER = M5
+# One level early needed a fifth of the hold cells at the SRAM inputs that
+# the registers' own level needed (runs/r04-sram-clocks.rst).
+export FCTX_SRAM_CLOCK_LEAD = 1
+export FCTX_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
+
+# GLOBAL AND DETAILED ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
+
+# FILL AND GDS
+# Rows are filled with the platform's filler and decap cells of each
+# threshold flavour, since a filler must match its neighbours' implant. The
+# register file has no layout of its own.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl

@@ -1,0 +1,5 @@
+# SUPPLY LAYERS
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# of the final report. They get the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.45e-3
+set_layer_rc -layer M9 -resistance 8.90e-3

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] stage_report.tcl]
+
+report_stage "after global routing"
