@@ -81,3 +81,15 @@ equiv_verdict = sed -n 's/.*Verdict: //p' $(1)/run.log
 # the budget, refused inputs, a failed run) is neither.
 EQUIV_PROVED = 0
 EQUIV_DIFFERENT = 1
+
+# SIMULATION
+# Four-state event simulation, compiled and run in one call, which exits
+# non-zero on $error, $fatal or a failed assertion. A netlist runs with the
+# kit's cell models without their specify blocks. The caller gives the top
+# module, the sources and the log.
+SIM_EXE = poppy
+SIM_THREADS = 4
+SIM_SEED ?= 1
+sim_command = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
+  --seed $(SIM_SEED) --top $(1) $(2) > $(3) 2>&1
+netlist_sim_command = $(call sim_command,$(1),-nospecify $(2),$(3))
