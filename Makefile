@@ -294,3 +294,240 @@ ci: signoff-function place place-timing equiv signoff-early check-floorplan chec
 	@echo "ci: all checks passed"
 
 .PHONY: signoff-function signoff-early ci
+
+# OWN CHECKS
+# The scan shift simulation, the four-state reset check and the clock-tree
+# check read what the flow has built and build none of it. Each fails when a
+# file that it reads is missing, and each -bad target passes only when its
+# check rejects the case kept in tests/cases/ for the expected reason.
+CHECKS_DIR := build/checks
+PHYSICAL_ONLY_CELLS := TAPCELL* FILLER* DECAP*
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+CTS_DEF := $(BUILD)/cts/$(TOP).def
+PLACED_DEF := $(PLACE_DIR)/$(TOP).def
+LATEST_DEF = $(firstword $(wildcard $(FINAL_DEF) $(CTS_DEF)) $(PLACED_DEF))
+require_file = test -s $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+
+# Kit cell models in all three threshold flavours
+KIT_VERILOG := $(PLATFORM_DIR)/verilog/stdcell
+KIT_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(KIT_VERILOG)/asap7sc7p5t_$(group)_RVT_TT_201020.v) \
+  $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS := $(CHECKS_DIR)/cells.v
+SIM_MACROS := models/fakeregfile_128x64.v
+
+$(SIM_CELLS): scripts/sim_cells.py $(KIT_MODELS)
+	@mkdir -p $(@D)
+	@python3 scripts/sim_cells.py --out $@ $(KIT_MODELS)
+
+# SCAN SHIFT SIMULATION
+# The netlist of the latest layout shifts a random pattern through every
+# chain, which must come back after the chain's length.
+SCAN_SIM_DEF ?= $(LATEST_DEF)
+SCAN_CHAINS_REPORT ?= $(PLACE_DIR)/scan_chains.rpt
+SCAN_SIM_DIR := $(CHECKS_DIR)/scan-sim
+SCAN_SIM_BAD_DIR := $(CHECKS_DIR)/scan-sim-bad
+SCAN_SIM_BAD_CHAIN := 7
+
+# $(1) is the run folder
+define scan_netlist
+	@$(call require_file,$(SCAN_SIM_DEF),$@)
+	@$(call require_file,$(SCAN_CHAINS_REPORT),$@)
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	@FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$(SCAN_SIM_DEF) FCTX_NETLIST=$(1)/netlist.v \
+	  FCTX_PHYSICAL_CELLS='$(PHYSICAL_ONLY_CELLS)' $(call openroad_command,scripts/def_netlist.tcl) \
+	  > $(1)/netlist.log 2>&1 || { tail -5 $(1)/netlist.log; exit 1; }
+	@echo "$@: netlist of $(SCAN_SIM_DEF)"
+endef
+
+# $(1) is the run folder and $(2) the netlist
+define scan_sim_run
+	@python3 scripts/scan_chains.py $(SCAN_CHAINS_REPORT) --netlist $(2) --out $(1)/scan_chains.svh
+	@start=$$(date +%s); \
+	  $(call netlist_sim_command,fctx_scan_tb,-I $(1) $(SIM_CELLS) $(SIM_MACROS) $(2) tests/scan/fctx_scan_tb.sv,$(1)/sim.log); \
+	  echo $$? > $(1)/status; \
+	  echo "$@: simulation exit $$(cat $(1)/status) after $$(( $$(date +%s) - start )) s"
+	@grep -E '^(chain|SCAN|ERROR)' $(1)/sim.log || tail -5 $(1)/sim.log
+endef
+
+scan-sim: $(SIM_CELLS)
+	$(call scan_netlist,$(SCAN_SIM_DIR))
+	$(call scan_sim_run,$(SCAN_SIM_DIR),$(SCAN_SIM_DIR)/netlist.v)
+	@chains=$$(sed -n 's/^localparam int CHAINS = \([0-9]*\);/\1/p' $(SCAN_SIM_DIR)/scan_chains.svh); \
+	  test "$$(cat $(SCAN_SIM_DIR)/status)" -eq 0 && grep -q '^SCAN PASS' $(SCAN_SIM_DIR)/sim.log && \
+	  test "$$(grep -c '^chain .* bits returned' $(SCAN_SIM_DIR)/sim.log)" -eq "$$chains"
+
+# One flop in the middle of a chain is skipped in a copy of the netlist.
+# Only that chain may fail.
+scan-sim-bad: $(SIM_CELLS)
+	$(call scan_netlist,$(SCAN_SIM_BAD_DIR))
+	@python3 tests/cases/scan-sim/skip_flop.py $(SCAN_SIM_BAD_DIR)/netlist.v $(SCAN_CHAINS_REPORT) \
+	  $(SCAN_SIM_BAD_CHAIN) $(SCAN_SIM_BAD_DIR)/skipped.v
+	$(call scan_sim_run,$(SCAN_SIM_BAD_DIR),$(SCAN_SIM_BAD_DIR)/skipped.v)
+	@if [ "$$(cat $(SCAN_SIM_BAD_DIR)/status)" -ne 0 ] && \
+	    grep -q '^chain *$(SCAN_SIM_BAD_CHAIN) .*FAIL' $(SCAN_SIM_BAD_DIR)/sim.log && \
+	    grep -q 'SCAN FAIL: 1 of' $(SCAN_SIM_BAD_DIR)/sim.log; then \
+	  echo "scan-sim-bad: chain $(SCAN_SIM_BAD_CHAIN) was rejected, as it must be"; \
+	else \
+	  echo "scan-sim-bad: the skipped flop was not found on chain $(SCAN_SIM_BAD_CHAIN) alone"; exit 1; \
+	fi
+
+# FOUR-STATE RESET CHECK
+# The RTL starts from unknown state, and every output must be known from
+# the end of the first reset sequence on, through each later reset.
+XPROP_DIR := $(CHECKS_DIR)/xprop-sim
+XPROP_BAD_DIR := $(CHECKS_DIR)/xprop-sim-bad
+XPROP_BAD_FILE := rtl/fctx_queue.sv
+XPROP_BAD_PATCH := tests/cases/xprop-sim/owed_no_reset.patch
+XPROP_PHASES := 5
+
+# $(1) is the run folder and $(2) the RTL files
+define xprop_run
+	@test -n "$(RTL_FILES)" || { echo "$@: no RTL files: $(DESIGN_JSON) is missing or lists none"; exit 1; }
+	@start=$$(date +%s); \
+	  $(call sim_command,fctx_xprop_tb,$(SIM_CELLS) $(SIM_MACROS) $(2) tests/xprop/fctx_xprop_tb.sv,$(1)/sim.log); \
+	  echo $$? > $(1)/status; \
+	  echo "$@: simulation exit $$(cat $(1)/status) after $$(( $$(date +%s) - start )) s"
+	@grep -E '^[0-9]+ ps: ' $(1)/sim.log | head -3; \
+	  grep -E '^(power-up|all resets|frst_n|lrst_n|mrst_n|XPROP)' $(1)/sim.log; \
+	  echo "$@: $$(grep -c '^ERROR' $(1)/sim.log) errors in $(1)/sim.log"
+endef
+
+xprop-sim: $(SIM_CELLS)
+	@rm -rf $(XPROP_DIR)
+	@mkdir -p $(XPROP_DIR)
+	$(call xprop_run,$(XPROP_DIR),$(RTL_FILES))
+	@test "$$(cat $(XPROP_DIR)/status)" -eq 0 && grep -q '^XPROP PASS' $(XPROP_DIR)/sim.log && \
+	  test "$$(grep -c 'samples of every output known' $(XPROP_DIR)/sim.log)" -eq $(XPROP_PHASES)
+
+# The owed-credit counter of every queue loses its reset in a copy of the
+# RTL, so the credit outputs must be seen unknown.
+xprop-sim-bad: $(SIM_CELLS)
+	@rm -rf $(XPROP_BAD_DIR)
+	@mkdir -p $(XPROP_BAD_DIR)
+	@patch -s -o - $(XPROP_BAD_FILE) $(XPROP_BAD_PATCH) > $(XPROP_BAD_DIR)/$(notdir $(XPROP_BAD_FILE)) || \
+	  { echo "xprop-sim-bad: $(XPROP_BAD_PATCH) no longer applies"; exit 1; }
+	$(call xprop_run,$(XPROP_BAD_DIR),$(patsubst $(XPROP_BAD_FILE),$(XPROP_BAD_DIR)/$(notdir $(XPROP_BAD_FILE)),$(RTL_FILES)))
+	@if [ "$$(cat $(XPROP_BAD_DIR)/status)" -ne 0 ] && \
+	    grep -q 'fab[0-3]_credit\[[0-2]\] is x' $(XPROP_BAD_DIR)/sim.log && \
+	    grep -q 'XPROP FAIL' $(XPROP_BAD_DIR)/sim.log; then \
+	  echo "xprop-sim-bad: the unknown credit outputs were found, as they must be"; \
+	else \
+	  echo "xprop-sim-bad: the unknown credit outputs were not found"; exit 1; \
+	fi
+
+# CLOCK TREES
+# Insertion and skew of every domain in each mode at both corners, and the
+# SLVT share of the cells, on the latest layout with a clock tree.
+CLOCK_CHECK_DEF ?= $(LATEST_DEF)
+CLOCK_CHECK_DIR := $(CHECKS_DIR)/clock-check
+CLOCK_CHECK_BAD_DIR := $(CHECKS_DIR)/clock-check-bad
+CLOCK_CHECK_MODES ?= func capture shift
+CLOCK_CHECK_CORNERS := slow fast
+CLOCK_CHECK_JOBS ?= 2
+CLOCK_CHECK_RUNS = $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS),$(mode).$(corner)))
+CLOCK_INSERTION_LIMIT_PS := 350
+CLOCK_SKEW_LIMIT_PS := 80
+SLVT_LIMIT_PCT := 25
+CLOCK_ROOTS := fclk u_occ_fclk/u_clock_mux/u_mux/Y lclk u_occ_lclk/u_clock_mux/u_mux/Y mclk u_mclk_mux/u_mux/Y
+SRAM_CLOCK_PINS := wclk rclk
+KIT_LIBERTY := $(PLATFORM_DIR)/lib/NLDM
+CHECK_LIBERTY := $(CHECKS_DIR)/liberty
+CHECK_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(CHECK_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+corner_libs = $$($(ORFS) print-$(if $(filter fast,$(1)),FAST,SLOW)_LIB_FILES | sed -n 's/^[A-Z_]*: //p' | \
+  sed 's|$(KIT_LIBERTY)/asap7sc7p5t_SEQ_|$(CHECK_LIBERTY)/asap7sc7p5t_SEQ_|g')
+
+# The clock gates' GCLK arcs for an open gate hold a condition on ENA and a
+# fall table only, and the timer drops the unconditional arc once the
+# constants of a mode make that condition true. With test_mode low the
+# rising clock edge then reaches no sink. A copy of the sequential library
+# without that condition is read instead.
+$(CHECK_LIBERTY)/%.lib: $(KIT_LIBERTY)/%.lib
+	@mkdir -p $(@D)
+	@grep -q 'when : "(ENA) + (!ENA \* SE)";' $< || { echo "$<: no conditional clock-gate arc"; exit 1; }
+	@sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+CLOCK_CHECK_SPEF := $(CLOCK_CHECK_DIR)/layout.spef
+
+# $(1) mode, $(2) corner, $(3) layout, $(4) report, $(5) edit script or
+# nothing, $(6) parasitics or nothing
+clock_check_command = SIGNOFF_MODE=$(1) FCTX_CORNER=$(2) FCTX_DEF=$(3) FCTX_CLOCK_REPORT=$(4) FCTX_EDIT_TCL=$(5) \
+  FCTX_SPEF=$(6) FCTX_LIBS="$(call corner_libs,$(2))" FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_SDC=$(FCTX_SDC) \
+  FCTX_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+  FCTX_CLOCK_ROOTS='$(CLOCK_ROOTS)' FCTX_MACRO_CLOCK_PINS='$(SRAM_CLOCK_PINS)' \
+  FCTX_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT_PS) FCTX_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT_PS) \
+  $(call openroad_command,scripts/clock_check.tcl)
+
+# $(1) layout, $(2) log, $(3) edit script or nothing
+vt_share_command = FCTX_DEF=$(1) FCTX_EDIT_TCL=$(3) FCTX_LEFS='$(LAYOUT_LEFS)' \
+  FCTX_PHYSICAL_CELLS='$(PHYSICAL_ONLY_CELLS)' FCTX_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+  $(call openroad_command,scripts/vt_share.tcl) > $(2) 2>&1
+
+# One session for each mode and corner, CLOCK_CHECK_JOBS at a time
+$(CLOCK_CHECK_DIR)/%.rpt:
+	@$(call clock_check_command,$(basename $*),$(subst .,,$(suffix $*)),$(CLOCK_CHECK_DEF),$@,,$(CLOCK_CHECK_SPEF)) \
+	  > $(basename $@).log 2>&1; status=$$?; \
+	  grep '^clock_check:' $(basename $@).log || tail -3 $(basename $@).log; exit $$status
+
+clock-check: $(CHECK_SEQ_LIBS)
+	@$(call require_file,$(CLOCK_CHECK_DEF),$@)
+	@rm -rf $(CLOCK_CHECK_DIR)
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@echo "clock-check: $(CLOCK_CHECK_DEF)"
+	@start=$$(date +%s); \
+	  FCTX_LEFS='$(LAYOUT_LEFS)' FCTX_DEF=$(CLOCK_CHECK_DEF) FCTX_SPEF=$(CLOCK_CHECK_SPEF) \
+	    FCTX_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(call openroad_command,scripts/extract_spef.tcl) \
+	    > $(CLOCK_CHECK_DIR)/extract.log 2>&1 || { tail -5 $(CLOCK_CHECK_DIR)/extract.log; exit 1; }; \
+	  grep '^extract_spef:' $(CLOCK_CHECK_DIR)/extract.log; \
+	  $(MAKE) --no-print-directory -k -j $(CLOCK_CHECK_JOBS) CLOCK_CHECK_DEF=$(CLOCK_CHECK_DEF) \
+	    $(foreach run,$(CLOCK_CHECK_RUNS),$(CLOCK_CHECK_DIR)/$(run).rpt); \
+	  status=$$?; \
+	  $(call vt_share_command,$(CLOCK_CHECK_DEF),$(CLOCK_CHECK_DIR)/vt_share.log,) || status=1; \
+	  grep '^vt_share:\|^Error' $(CLOCK_CHECK_DIR)/vt_share.log; \
+	  for run in $(CLOCK_CHECK_RUNS); do \
+	    grep -q '^clock_check: .*every domain within' $(CLOCK_CHECK_DIR)/$$run.log 2>/dev/null || status=1; \
+	  done; \
+	  echo "clock-check: $$(( $$(date +%s) - start )) s, $$(cat $(CLOCK_CHECK_DIR)/*.rpt 2>/dev/null | grep -c '^FAIL') failures"; \
+	  exit $$status
+
+# Three cases must each be rejected for their own reason: the placed design
+# has no tree, one SRAM clock pin behind eight buffers breaks insertion and
+# skew, and cells swapped to SLVT break the share.
+CLOCK_CHECK_TREE_DEF ?= $(firstword $(wildcard $(FINAL_DEF) $(CTS_DEF)))
+
+clock-check-bad: $(CHECK_SEQ_LIBS)
+	@$(call require_file,$(PLACED_DEF),$@)
+	@test -n "$(CLOCK_CHECK_TREE_DEF)" || { echo "clock-check-bad: no layout with a clock tree yet"; exit 1; }
+	@rm -rf $(CLOCK_CHECK_BAD_DIR)
+	@mkdir -p $(CLOCK_CHECK_BAD_DIR)
+	@status=0; \
+	  if $(call clock_check_command,capture,slow,$(PLACED_DEF),$(CLOCK_CHECK_BAD_DIR)/no_tree.rpt,,) \
+	      > $(CLOCK_CHECK_BAD_DIR)/no_tree.log 2>&1; then \
+	    echo "clock-check-bad: the placed design passed"; status=1; \
+	  elif [ "$$(grep -c '^FAIL .*: no clock tree' $(CLOCK_CHECK_BAD_DIR)/no_tree.rpt)" -eq 3 ]; then \
+	    echo "clock-check-bad: the placed design was rejected for having no tree, as it must be"; \
+	  else \
+	    echo "clock-check-bad: the placed design was rejected for another reason"; status=1; \
+	  fi; \
+	  grep '^FAIL' $(CLOCK_CHECK_BAD_DIR)/no_tree.rpt; \
+	  if $(call clock_check_command,capture,slow,$(CLOCK_CHECK_TREE_DEF),$(CLOCK_CHECK_BAD_DIR)/late_sink.rpt,tests/cases/clock-check/late_sink.tcl,) \
+	      > $(CLOCK_CHECK_BAD_DIR)/late_sink.log 2>&1; then \
+	    echo "clock-check-bad: the late SRAM clock pin passed"; status=1; \
+	  elif grep -q '^FAIL lclk: skew .* to u_port1/u_queue_c2/u_sram/u_macro/rclk' $(CLOCK_CHECK_BAD_DIR)/late_sink.rpt && \
+	      grep -q '^FAIL lclk: insertion .* at u_port1/u_queue_c2/u_sram/u_macro/rclk' $(CLOCK_CHECK_BAD_DIR)/late_sink.rpt; then \
+	    echo "clock-check-bad: the late SRAM clock pin was rejected, as it must be"; \
+	  else \
+	    echo "clock-check-bad: the late SRAM clock pin was rejected for another reason"; status=1; \
+	  fi; \
+	  grep '^FAIL' $(CLOCK_CHECK_BAD_DIR)/late_sink.rpt; \
+	  if $(call vt_share_command,$(CLOCK_CHECK_TREE_DEF),$(CLOCK_CHECK_BAD_DIR)/slvt.log,tests/cases/clock-check/slvt_swap.tcl); then \
+	    echo "clock-check-bad: the SLVT swap passed"; status=1; \
+	  elif grep -q 'vt_share: FAIL SLVT share' $(CLOCK_CHECK_BAD_DIR)/slvt.log; then \
+	    echo "clock-check-bad: the SLVT swap was rejected, as it must be"; \
+	  else \
+	    echo "clock-check-bad: the SLVT swap was rejected for another reason"; status=1; \
+	  fi; \
+	  grep 'vt_share: FAIL' $(CLOCK_CHECK_BAD_DIR)/slvt.log; \
+	  exit $$status
+
+.PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad clock-check clock-check-bad
