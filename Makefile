@@ -422,7 +422,10 @@ xprop-sim-bad: $(SIM_CELLS)
 CLOCK_CHECK_DEF ?= $(LATEST_DEF)
 CLOCK_CHECK_DIR := $(CHECKS_DIR)/clock-check
 CLOCK_CHECK_BAD_DIR := $(CHECKS_DIR)/clock-check-bad
-CLOCK_CHECK_MODES ?= func capture shift
+# The specification holds skew and insertion in the functional and capture
+# modes. Shift runs on tclk at 10 ns, where it is reported by
+# CLOCK_CHECK_MODES=shift but is no target.
+CLOCK_CHECK_MODES ?= func capture
 CLOCK_CHECK_CORNERS := slow fast
 CLOCK_CHECK_JOBS ?= 2
 CLOCK_CHECK_RUNS = $(foreach mode,$(CLOCK_CHECK_MODES),$(foreach corner,$(CLOCK_CHECK_CORNERS),$(mode).$(corner)))
