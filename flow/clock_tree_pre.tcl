@@ -82,7 +82,8 @@ foreach clock {fclk lclk mclk tclk} {
 set input_buffer_cell $::env(FCTX_INPUT_BUFFER)
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [dict exists $pin_nets [$bterm getName]]} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getITermCount] == 0 ||
+      [dict exists $pin_nets [$bterm getName]]} {
     continue
   }
   set buffers {}
@@ -92,10 +93,22 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {[llength $buffers] == 0 || [llength $buffers] < [$net getITermCount]} {
-    lassign [inside_core $core {*}[pin_centre $block [$bterm getName]] $margin] x y
+    # The buffer stands among its loads, which placement may have put far
+    # from the pin. At the pin it drove an 80 um wire, where the flow's
+    # timing and sign-off's differed by 10 ps and a fabric input missed hold.
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [$net getITermCount]}]
+    set y [expr {$y / [$net getITermCount]}]
+    set name [string map {[ _ ] _} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $input_buffer_cell \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name [$bterm getName]_input_buffer -net_name [$bterm getName]_input
+      -buffer_name ${name}_input_buffer -net_name ${name}_input
     set buffers [list [[[$bterm getNet] get1stITerm] getInst]]
     puts "clock tree: input buffer on [$bterm getName]"
   }
