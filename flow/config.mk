@@ -71,8 +71,8 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair runs in the flow mode, where the capture mode's tclk port budgets
-# count from another mean arrival; a 5 ps margin covers the difference.
+# Repair runs in the flow mode, whose port budgets count from other mean
+# arrivals than the sign-off modes', so hold is repaired 5 ps beyond 0.
 export HOLD_SLACK_MARGIN = 5
 export FCTX_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
 # Data inputs without a buffer of their own get one, kept through repair.
