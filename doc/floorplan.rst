@@ -49,22 +49,33 @@ port's macros lie in or next to its band. In each row the macros form three
 back-to-back pairs: the west macro of a pair is placed R0 with its pins on the
 west edge and the east one MY with its pins on the east edge. The outer pin
 edges face the fabric logic and the line logic, and the inner pin edges of
-neighbouring pairs face each other across a channel of 20.52 um, which holds
-the SRAM interface registers and their hold cells.
+neighbouring pairs face each other across a channel of about 20.5 um, which
+holds the SRAM interface registers and their hold cells.
 
 =========================  =========
 item                       value
 =========================  =========
-row width                  91.2 um
-channel between pairs      20.52 um
+row width                  91.27 um
+channel between pairs      20.47 um
+gap within a pair          0.056 um
 row shift west of centre   10 um
-row A, row B lower edge    71.82 um, 14.31 um
+row A, row B lower edge    71.28 um, 15.12 um
 halo                       1.0 x 1.08 um
 =========================  =========
 
-A row is 3 x 2 x 8.36 + 2 x 20.52 = 91.2 um wide and leaves 56.7 um of core
-to the east for the denser lclk logic and 36.6 um to the west for the fabric
-side (review item 11).
+A row is about 3 x 2 x 8.36 + 2 x 20.52 = 91.2 um wide and leaves 56.7 um of
+core to the east for the denser lclk logic and 36.6 um to the west for the
+fabric side (review item 11).
+
+The pins are M4 squares every 144 nm along the long edge. The rows stand at
+multiples of 2.16 um from the core's origin, the least common multiple of
+the row height (0.27 um) and the M4 pitch (48 nm), so that every pin lies on
+an M4 track. Across, each macro stands where its pin strip lies midway
+between two M5 tracks, so that the router takes each pin out on its own M4
+track. That puts the two macros of a pair 56 nm apart, more than the widest
+spacing of the layers that they obstruct. The M5 tracks between a pin strip
+and the macro's own M4 obstruction are blocked for routing, because a via
+there meets the macro's supply stripes (``runs/r03-macro-pins.rst``).
 
 Regions
 -------

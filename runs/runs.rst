@@ -40,3 +40,36 @@ clock tree the clocks are ideal.
      - 21,273 um2
      - 53,216
      - ``r02-first-placement.rst``
+   * - r03
+     - 6425dcc
+     - detailed routing
+     - --
+     - --
+     - --
+     - none over the real capacity
+     - 235, then 0 markers
+     - 21,473 um2
+     - --
+     - ``r03-macro-pins.rst``
+   * - r04
+     - 9b685bd
+     - clock tree and repair
+     - --
+     - --
+     - met, 373 SRAM hold cells
+     - --
+     - --
+     - 21,473 um2
+     - --
+     - ``r04-sram-clocks.rst``
+   * - r05
+     - e031087
+     - GDS, sign-off of timing, clocks and layout
+     - +185.0 / +25.5 ps
+     - 0
+     - +0.5 ps
+     - none over the real capacity
+     - 0
+     - 21,473 um2
+     - 51,796
+     - ``r05-first-route.rst``
