@@ -71,6 +71,12 @@ to = ["scan_out"]
 modes = ["capture"]
 reason = "the last flop of an fclk or lclk chain to its scan output: the tester strobes scan_out only in shift, after scan_en has risen again and many functional cycles after the capture pulse"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port is 32 bits wide, and no register holds a bit above 11 (CREDIT_LIMIT is the widest writable field), so these write-data bits are read by nothing"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
