@@ -289,6 +289,20 @@ doc-picture: $(LAYOUT_PICTURE_DEF)
 
 .PHONY: doc-picture
 
+# WHOLE SIGN-OFF
+# The sign-off command on the final layout, then the project's own checks on
+# the same layout. Every part runs, and the target fails if any of them fails.
+FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/fctx || status=1; \
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) \
+	  SCAN_SIM_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_CHECK_DEF=$(FINAL_DIR)/$(TOP).def || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
 # CONTINUOUS INTEGRATION
 ci: signoff-function place place-timing equiv signoff-early check-floorplan check-floorplan-bad
 	@echo "ci: all checks passed"
