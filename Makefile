@@ -269,7 +269,7 @@ include tests/bench.mk
 # Each run gets its own folder, since a run empties its folder first.
 SIGNOFF_CONFIG := signoff/fctx.toml
 SIGNOFF_THREADS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) --out build/signoff/function

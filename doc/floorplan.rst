@@ -12,23 +12,25 @@ Outline
 -------
 
 The core is sized from the synthesized netlist at 53% utilization of cells
-and macros, 1.6 times wider than tall. The figures below are from the
-placement run r02 (``runs/``), at ``BOUNDARY_DEPTH`` 8.
+and macros, 1.6 times wider than tall, and rounded up to whole rows and
+sites. The RTL is frozen at commit e5f9b72, and the outline derived from its
+synthesis is now fixed in ``flow/config.mk`` (``FCTX_FROZEN_CORE``); the
+floorplan script prints the derived core beside the fixed one.
 
-=============================  ==============
-item                           value
-=============================  ==============
-standard cells (synthesis)     7,015.4 um2
-growth from the scan flops     863.9 um2 (11,851 flops)
+=============================  =======================================
+item                           value at RTL freeze
+=============================  =======================================
+standard cells (synthesis)     7,132.1 um2
+growth from the scan flops     864.5 um2 (11,859 flops)
 macros (12 x 8.36 x 33.6 um)   3,370.8 um2
-core at 53%                    21,226.5 um2
-core                           184.518 x 115.290 um
-die (2.16 um margin)           188.838 x 119.610 um
-=============================  ==============
+core at 53%                    21,447.9 um2
+core                           185.382 x 115.830 um, 21,472.8 um2
+die (2.16 um margin)           189.702 x 120.150 um, 22,792.7 um2
+=============================  =======================================
 
 The scan growth is counted before the swap, because the swap comes after the
-floorplan and would otherwise push the utilization past 53%. The outline is
-fixed at RTL freeze; until then it follows each synthesis.
+floorplan and would otherwise push the utilization past 53%. The die area of
+22,792.7 um2 is the figure for the specification's limits.
 
 Pins
 ----

@@ -296,8 +296,11 @@ Floorplan
 ---------
 
 The outline is 1.6 times wider than tall, at 53% utilization of cells and
-macros over the core, and is fixed at RTL freeze. The derivation from the
-synthesized area is in :doc:`floorplan`.
+macros over the core, and is fixed at RTL freeze. The RTL was frozen at
+commit e5f9b72: the die is 189.702 x 120.150 um (22,792.7 um2) and the core
+185.382 x 115.830 um (21,472.8 um2). The derivation from the synthesized area
+is in :doc:`floorplan`. A later RTL change needs a reason from a report, a
+review item or a failing test.
 
 - Fabric pins on the west edge, PCS and receive pins on the east edge, both
   in port order north to south, port N at one height on both edges. Register

@@ -33,6 +33,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export FCTX_CORE_ASPECT = 1.6
 export FCTX_CORE_UTILIZATION = 0.53
 export FCTX_DIE_MARGIN = 2.16
+# Core at RTL freeze (width and height in um), derived as above from the
+# frozen RTL's synthesis; doc/floorplan.rst gives the derivation.
+export FCTX_FROZEN_CORE = 185.382 115.830
 export FCTX_MACRO_CHANNEL = 20.52
 export FCTX_MACRO_WEST_SHIFT = 10.0
 export FCTX_MACRO_MASTER = fakeregfile_128x64

@@ -46,6 +46,14 @@ set margin $::env(FCTX_DIE_MARGIN)
 set needed_area [expr {($cell_area + $scan_growth + $macro_area) / $utilization}]
 set core_height [expr {ceil(sqrt($needed_area / $aspect) / $row_height) * $row_height}]
 set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+
+# Fixed at RTL freeze: the frozen core is used, and the derived one is only
+# printed beside it, so that a change of synthesis shows but moves nothing.
+set derived_width $core_width
+set derived_height $core_height
+if {[info exists ::env(FCTX_FROZEN_CORE)] && $::env(FCTX_FROZEN_CORE) ne ""} {
+  lassign $::env(FCTX_FROZEN_CORE) core_width core_height
+}
 set core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 set die_area [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
 
@@ -54,6 +62,7 @@ puts [format "  standard cells           %10.1f um2" $cell_area]
 puts [format "  scan growth (%5d flops) %10.1f um2" $flop_count $scan_growth]
 puts [format "  macros                   %10.1f um2" $macro_area]
 puts [format "  core at %.0f%%             %10.1f um2" [expr {100 * $utilization}] $needed_area]
+puts [format "  derived core             %8.3f x %.3f um (ratio %.3f)" $derived_width $derived_height [expr {$derived_width / $derived_height}]]
 puts [format "  core                     %8.3f x %.3f um (ratio %.3f)" $core_width $core_height [expr {$core_width / $core_height}]]
 puts [format "  die, %.2f um margin      %8.3f x %.3f um" $margin [lindex $die_area 2] [lindex $die_area 3]]
 
