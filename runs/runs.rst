@@ -73,3 +73,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 51,796
      - ``r05-first-route.rst``
+   * - r06
+     - ae461c9
+     - whole sign-off
+     - +185.0 / +25.5 ps
+     - 0
+     - +0.5 ps (FF)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 51,796
+     - ``r06-first-signoff.rst``
