@@ -47,7 +47,7 @@ Test
 ----
 
 - 15 scan chains (``scan_in[14:0]``, ``scan_out[14:0]``), each in one clock
-  domain and at most 842 flops long in the current layout. The tester
+  domain and at most 842 flops long. The tester
   sequence is in :doc:`test`.
 - ``test_mode``, ``scan_en`` and ``test_occ_en`` are low in functional mode.
 
@@ -61,5 +61,6 @@ Physical
 - The SRAMs take 1.5 mW each for IR analysis. The IR-drop limit of 3% per rail
   is shared between the block and the top, since their drops add.
 
-Hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built once the
-layout is routed; this version of the block stops after placement.
+``make final`` builds the routed database, DEF and GDS. The other hand-off
+views (LEF, Liberty per corner, final netlist, SPEF and the SDC of each mode)
+are not built yet.
