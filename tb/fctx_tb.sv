@@ -18,6 +18,12 @@ module fctx_tb;
   localparam int RX_R_RDY_BB_SCR = 4;
   localparam int RX_FRAME_BB_SCS = 5;
 
+  // TEST MODE
+  localparam int SEEN_LIMIT = 16;  // line words kept per port in one window
+  localparam int CAPTURE_CYCLES = 10;  // capture wait, the spec's minimum is 8
+  localparam int ACCESS_STEPS = 12;
+  localparam int SHIFT_PULSES = 20;
+
   localparam int REMOTE_GOOD = 0;
   localparam int REMOTE_LOST = 1;
   localparam int REMOTE_BAD_SOF = 2;
@@ -187,6 +193,20 @@ module fctx_tb;
   // figures
   int figure_rrdy_to_sof;
 
+  // test mode
+  bit fclk_run;
+  bit lclk_run;
+  bit mclk_run;
+  bit tclk_run;
+  bit sampling;
+  logic [63:0] seen_data[PORTS][SEEN_LIMIT];
+  logic [1:0] seen_ctrl[PORTS][SEEN_LIMIT];
+  int seen_words[PORTS];
+  bit ready_low[PORTS];
+  bit credit_seen[PORTS];
+  logic ack_before;
+  int capture_patterns;
+
   // INITIAL VALUES
   // Every bench variable is set here, because gate-level runs fill
   // uninitialised variables with random values.
@@ -216,6 +236,13 @@ module fctx_tb;
     write_data_returned = 0;
     feeding = 0;
     figure_rrdy_to_sof = 0;
+    fclk_run = 1;
+    lclk_run = 1;
+    mclk_run = 1;
+    tclk_run = 1;
+    sampling = 0;
+    ack_before = 0;
+    capture_patterns = 0;
     registers = new();
     for (int port = 0; port < PORTS; port++) begin
       model[port] = new(port);
@@ -277,38 +304,71 @@ module fctx_tb;
       rdy_delay_high[port] = 60;
       last_rrdy_pin_cycle[port] = -1;
       rx_pulses[port] = 0;
+      for (int index = 0; index < SEEN_LIMIT; index++) begin
+        seen_data[port][index] = 0;
+        seen_ctrl[port][index] = 0;
+      end
+      seen_words[port] = 0;
+      ready_low[port] = 0;
+      credit_seen[port] = 0;
     end
   endtask
 
   // CLOCK GENERATION
+  // A clock whose run flag is low stays low from its next rising edge on,
+  // and a pulse that has begun keeps its full width.
   task automatic run_fclk();
+    bit raised;
     forever begin
-      #0.5 fclk = 1;
-      #0.5 fclk = 0;
+      #0.5;
+      raised = fclk_run;
+      if (raised)
+        fclk = 1;
+      #0.5;
+      if (raised)
+        fclk = 0;
     end
   endtask
 
   task automatic run_lclk(int phase_ps);
+    bit raised;
     #(phase_ps * 1ps);
     forever begin
-      #0.553 lclk = 1;
-      #0.554 lclk = 0;
+      #0.553;
+      raised = lclk_run;
+      if (raised)
+        lclk = 1;
+      #0.554;
+      if (raised)
+        lclk = 0;
     end
   endtask
 
   task automatic run_mclk(int phase_ps);
+    bit raised;
     #(phase_ps * 1ps);
     forever begin
-      #5 mclk = 1;
-      #5 mclk = 0;
+      #5;
+      raised = mclk_run;
+      if (raised)
+        mclk = 1;
+      #5;
+      if (raised)
+        mclk = 0;
     end
   endtask
 
   task automatic run_tclk(int phase_ps);
+    bit raised;
     #(phase_ps * 1ps);
     forever begin
-      #5 tclk = 1;
-      #5 tclk = 0;
+      #5;
+      raised = tclk_run;
+      if (raised)
+        tclk = 1;
+      #5;
+      if (raised)
+        tclk = 0;
     end
   endtask
 
@@ -485,7 +545,6 @@ module fctx_tb;
     logic [63:0] data;
     logic [1:0] control;
     bit ready;
-    int events;
     data = pcs_data[port];
     control = pcs_ctrl[port];
 
@@ -508,7 +567,12 @@ module fctx_tb;
     shown_held[port] = !ready;
     if (!ready)
       return;
+    line_take(port, data, control);
+  endfunction
 
+  // a line word taken by the PCS
+  function automatic void line_take(int port, logic [63:0] data, logic [1:0] control);
+    int events;
     progress[port]++;
     if (port == trace_port)
       $display("trace port %0d lclk %0d: %s %s", port, line_cycle, control[1] ? set_name(data[63:32]) : $sformatf("%08h", data[63:32]),
@@ -2484,6 +2548,305 @@ module fctx_tb;
     drain_port(port, 8000);
   endtask
 
+  // TESTER SEQUENCE
+  // In test mode the fast domains move only on their capture pulses and the
+  // mclk domain only on tclk, so the bench's drivers stop with the clocks and
+  // the pattern task takes their place after each capture.
+
+  // outputs seen on every edge of the running clocks
+  always @(negedge lclk)
+    if (sampling)
+      for (int port = 0; port < PORTS; port++)
+        note_line_word(port);
+
+  always @(negedge fclk)
+    if (sampling)
+      for (int port = 0; port < PORTS; port++) begin
+        if (!fab_ready[port])
+          ready_low[port] = 1;
+        if (fab_credit[port] != 0)
+          credit_seen[port] = 1;
+      end
+
+  function automatic void note_line_word(int port);
+    int last;
+    last = (seen_words[port] < SEEN_LIMIT ? seen_words[port] : SEEN_LIMIT) - 1;
+    if (pcs_data[port] === seen_data[port][last] && pcs_ctrl[port] === seen_ctrl[port][last])
+      return;
+    if (seen_words[port] < SEEN_LIMIT) begin
+      seen_data[port][seen_words[port]] = pcs_data[port];
+      seen_ctrl[port][seen_words[port]] = pcs_ctrl[port];
+    end
+    seen_words[port]++;
+  endfunction
+
+  function automatic void open_window();
+    for (int port = 0; port < PORTS; port++) begin
+      seen_data[port][0] = pcs_data[port];
+      seen_ctrl[port][0] = pcs_ctrl[port];
+      seen_words[port] = 1;
+      ready_low[port] = !fab_ready[port];
+      credit_seen[port] = fab_credit[port] != 0;
+    end
+    ack_before = reg_ack;
+  endfunction
+
+  // The fabric ring of every port has ample room and no frame leaves, so
+  // fabN_ready stays high and no credit comes back.
+  function automatic void close_window(string phase, int line_words, bit tclk_pulsed);
+    for (int port = 0; port < PORTS; port++) begin
+      note_line_word(port);
+      if (seen_words[port] - 1 != line_words)
+        fail($sformatf("port %0d %s at %0.3f ns: line output moved %0d words, expected %0d", port, phase, $realtime,
+                       seen_words[port] - 1, line_words));
+      if (ready_low[port] || !fab_ready[port])
+        fail($sformatf("port %0d %s at %0.3f ns: fabN_ready low with the ring far from full", port, phase, $realtime));
+      if (credit_seen[port] || fab_credit[port] != 0)
+        fail($sformatf("port %0d %s at %0.3f ns: credit returned with no frame leaving", port, phase, $realtime));
+    end
+    if (!tclk_pulsed && reg_ack !== ack_before)
+      fail($sformatf("%s at %0.3f ns: reg_ack moved from %b to %b without a tclk pulse", phase, $realtime, ack_before,
+                     reg_ack));
+  endfunction
+
+  // Both capture edges of the fclk domain take the word held at the pins,
+  // so the frame carries that word twice.
+  function automatic void fabric_second_take(int port);
+    Frame frame;
+    int held_word;
+    frame = current[port];
+    if (frame == null || !fab_valid[port])
+      return;
+    held_word = current_word[port] - 1;
+    frame.words.insert(held_word + 1, frame.words[held_word]);
+    frame.build();
+    fabric_transfer(port, frame);
+  endfunction
+
+  // One pattern: a shift without tclk pulses, then a capture. A shift pulse
+  // clocks every flop with its functional input in RTL but moves the chains
+  // in the scan netlist, so no check after it could hold for both.
+  task automatic scan_pattern(logic [1:0] enable, bit tclk_pulse);
+    string name;
+    name = $sformatf("pattern %0d (test_occ_en %b)", capture_patterns, enable);
+    if (tclk_pulse)
+      name = $sformatf("pattern %0d (test_occ_en %b, tclk pulse)", capture_patterns, enable);
+
+    // shift, long enough for the controllers to see scan_en high
+    open_window();
+    test_occ_en = enable;
+    #12ns;
+    close_window({name, " shift"}, 0, 0);
+
+    // capture, with tclk low at both edges of scan_en
+    open_window();
+    scan_en = 0;
+    fork
+      if (enable[0])
+        wait_fclk(CAPTURE_CYCLES);
+      else
+        wait_lclk(CAPTURE_CYCLES);
+      if (tclk_pulse) begin
+        #1ns;
+        tclk = 1;
+        #5ns;
+        tclk = 0;
+      end
+    join
+    scan_en = 1;
+    #1ns;
+    close_window({name, " capture"}, enable[1] ? 2 : 0, tclk_pulse);
+    capture_patterns++;
+
+    // the drivers catch up with what the capture edges took
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 1; index < seen_words[port] - 1 && index < SEEN_LIMIT; index++)
+        line_take(port, seen_data[port][index], seen_ctrl[port][index]);
+      if (seen_words[port] > 1)
+        line_port(port);
+      if (enable[0]) begin
+        fabric_second_take(port);
+        fabric_port(port);
+      end
+    end
+    line_cycle += enable[1] ? 2 : 0;
+    fabric_cycle += enable[0] ? 2 : 0;
+  endtask
+
+  // A domain pattern, then a pattern of one tclk pulse for the mclk domain
+  // unless tclk already runs through the domain's capture.
+  task automatic access_step(logic [1:0] domain, bit tclk_through);
+    scan_pattern(domain, tclk_through);
+    if (!tclk_through)
+      scan_pattern(2'b00, 1);
+  endtask
+
+  // A register access on the pins with mclk stopped: the register block
+  // moves only on tclk pulses in capture, the register's domain only on its
+  // own capture pulses.
+  task automatic capture_access(bit write, int port, logic [7:0] offset, logic [31:0] data, logic [1:0] domain,
+                                bit tclk_through);
+    logic [31:0] wanted;
+    int steps;
+    string kind;
+    kind = write ? "write" : "read";
+    wanted = expected_read(port, offset);
+    reg_we = write;
+    reg_addr = {2'(port), offset};
+    reg_wdata = data;
+    reg_req = 1;
+    for (steps = 0; !reg_ack && steps < ACCESS_STEPS; steps++)
+      access_step(domain, tclk_through);
+    if (!reg_ack)
+      fail($sformatf("port %0d offset %02h: no reg_ack after %0d capture steps on tclk with mclk stopped", port, offset,
+                     steps));
+    else begin
+      if (reg_rdata !== wanted)
+        fail($sformatf("port %0d offset %02h: %s in test mode returned %08h, expected %08h", port, offset, kind,
+                       reg_rdata, wanted));
+      if (write) begin
+        registers.write(port, offset, data);
+        apply_line_config(port);
+      end
+      note($sformatf("port %0d offset %02h: %s acknowledged after %0d capture steps", port, offset, kind, steps));
+    end
+    reg_req = 0;
+    for (steps = 0; reg_ack && steps < ACCESS_STEPS; steps++)
+      access_step(domain, tclk_through);
+    if (reg_ack)
+      fail($sformatf("port %0d offset %02h: reg_ack still high %0d capture steps after reg_req fell", port, offset,
+                     steps));
+  endtask
+
+  function automatic bit heads_on_line(Frame frames[PORTS]);
+    for (int port = 0; port < PORTS; port++)
+      if (frames[port].sof_cycle < 0 || !model[port].in_frame || model[port].content.size() < 16)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic stop_clocks();
+    fclk_run = 0;
+    lclk_run = 0;
+    mclk_run = 0;
+    tclk_run = 0;
+    #12ns;
+    running = 0;
+    if (fclk || lclk || mclk || tclk)
+      fail("a clock did not stop low");
+  endtask
+
+  task automatic test_tester_sequence();
+    Frame frames[PORTS];
+    bring_up();
+
+    // a long frame on every port, its head on the line and its tail still
+    // coming from the fabric when the clocks stop
+    for (int port = 0; port < PORTS; port++) begin
+      frames[port] = make_frame(port, random.below(4), 220);
+      send(frames[port]);
+    end
+    for (int waited = 0; !heads_on_line(frames); waited++) begin
+      if (waited > 2000) begin
+        fail("long frames did not reach the line");
+        return;
+      end
+      wait_lclk(1);
+    end
+    stop_clocks();
+    for (int port = 0; port < PORTS; port++) begin
+      if (current[port] != frames[port] || frames[port].words_sent > frames[port].length() - 60 || !fab_valid[port]
+          || !fab_ready[port])
+        fail($sformatf("port %0d: %s not in flight on the fabric when the clocks stopped (%0d words sent, ready %b)",
+                       port, frames[port].name(), frames[port].words_sent, fab_ready[port]));
+      for (int index = 0; index < CLASSES; index++)
+        if (held[port][index] + in_block[port][index] != BOUNDARY_DEPTH)
+          fail($sformatf("port %0d class %0d: credits owed when the clocks stopped", port, index));
+      if (rx_rrdy[port] != 0 || rx_bbscr[port] != 0 || rx_bbscs[port] != 0 || rx_frame[port] != 0 || rx_rdy_req[port])
+        fail($sformatf("port %0d: receive events at the pins when the clocks stopped", port));
+    end
+
+    // enter with every clock stopped low, then restart the fast clocks
+    register_busy = 1;
+    test_occ_en = 0;
+    test_mode = 1;
+    scan_en = 1;
+    sampling = 1;
+    open_window();
+    fclk_run = 1;
+    lclk_run = 1;
+    #20ns;
+    close_window("entry", 0, 0);
+
+    // line advances two words, fabric word held; line held, fabric word
+    // taken twice; both held while the mclk domain takes one tclk edge
+    scan_pattern(2'b10, 0);
+    scan_pattern(2'b01, 0);
+    scan_pattern(2'b00, 1);
+
+    // register accesses to both data-path domains, the last with tclk
+    // running through the lclk captures
+    capture_access(0, 0, REG_CREDIT_LIMIT, 0, 2'b10, 0);
+    capture_access(1, 1, REG_FILL_THRESHOLD + 8'd1, 90, 2'b01, 0);
+    capture_access(0, 2, REG_CUT_THRESHOLD + 8'd2, 0, 2'b10, 1);
+
+    // leave as entered
+    open_window();
+    fclk_run = 0;
+    lclk_run = 0;
+    #2ns;
+    close_window("exit", 0, 0);
+    sampling = 0;
+    scan_en = 0;
+    test_mode = 0;
+    test_occ_en = 0;
+    #1ns;
+    running = 1;
+    register_busy = 0;
+    fclk_run = 1;
+    lclk_run = 1;
+    mclk_run = 1;
+    tclk_run = 1;
+    note($sformatf("%0d capture patterns", capture_patterns));
+
+    drain(40000);
+    for (int port = 0; port < PORTS; port++)
+      if (frames[port].outcome != 1)
+        fail($sformatf("port %0d: %s, held through test mode, not sent whole", port, frames[port].name()));
+
+    // Entry and exit with the block in reset, here with shift pulses. The
+    // resets clear whatever the pulses moved, so nothing they move is
+    // checked, and the bench's reset checks pause with the drivers.
+    frst_n = 0;
+    fabric_reset_asserted();
+    lrst_n = 0;
+    line_reset_asserted();
+    mrst_n = 0;
+    registers.reset_copies();
+    #100ns;
+    running = 0;
+    tclk_run = 0;
+    #10ns;
+    test_mode = 1;
+    scan_en = 1;
+    repeat (SHIFT_PULSES) begin
+      #5ns;
+      tclk = 1;
+      #5ns;
+      tclk = 0;
+    end
+    scan_en = 0;
+    test_mode = 0;
+    fabric_reset_cycles = 0;
+    line_reset_cycles = 0;
+    register_reset_cycles = 0;
+    running = 1;
+    tclk_run = 1;
+    #100ns;
+    release_resets(1, 1, 1);
+    after_line_reset();
+  endtask
+
   // MAIN
   initial begin
     initialise();
@@ -2512,6 +2875,7 @@ module fctx_tb;
       "reset_line": test_reset_line();
       "reset_register": test_reset_register();
       "model_cases": test_model_cases();
+      "test_mode": test_tester_sequence();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
