@@ -84,7 +84,8 @@
       "+test=reset_fabric",
       "+test=reset_line",
       "+test=reset_register",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",
