@@ -84,3 +84,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 51,796
      - ``r06-first-signoff.rst``
+   * - r07
+     - e4f48ca
+     - whole sign-off, recorded
+     - +185.0 / +25.5 ps
+     - 0
+     - +0.5 ps (FF)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 51,796
+     - ``r07-recorded-signoff.rst``
