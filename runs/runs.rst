@@ -95,3 +95,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 51,796
      - ``r07-recorded-signoff.rst``
+   * - r08
+     - a751198
+     - make signoff, clean checkout
+     - +185.0 / +25.5 ps
+     - 0
+     - +0.5 ps (FF)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 51,796
+     - ``r08-make-signoff.rst``
