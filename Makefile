@@ -298,7 +298,7 @@ signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/fctx || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) \
-	  SCAN_SIM_DEF=$(FINAL_DIR)/$(TOP).def CLOCK_CHECK_DEF=$(FINAL_DIR)/$(TOP).def || status=1; \
+	  SCAN_SIM_DEF=$(FINAL_DEF) CLOCK_CHECK_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
 
 .PHONY: signoff
@@ -316,8 +316,8 @@ ci: signoff-function place place-timing equiv signoff-early check-floorplan chec
 # check rejects the case kept in tests/cases/ for the expected reason.
 CHECKS_DIR := build/checks
 PHYSICAL_ONLY_CELLS := TAPCELL* FILLER* DECAP*
-FINAL_DEF := $(BUILD)/final/$(TOP).def
-CTS_DEF := $(BUILD)/cts/$(TOP).def
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+CTS_DEF := $(CTS_DIR)/$(TOP).def
 PLACED_DEF := $(PLACE_DIR)/$(TOP).def
 LATEST_DEF = $(firstword $(wildcard $(FINAL_DEF) $(CTS_DEF)) $(PLACED_DEF))
 require_file = test -s $(1) || { echo "$(2): $(1) is missing"; exit 1; }
