@@ -292,11 +292,13 @@ doc-picture: $(LAYOUT_PICTURE_DEF)
 # WHOLE SIGN-OFF
 # The sign-off command on the final layout, then the project's own checks on
 # the same layout. Every part runs, and the target fails if any of them fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
 FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan
+SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/fctx || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/fctx || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) \
 	  SCAN_SIM_DEF=$(FINAL_DEF) CLOCK_CHECK_DEF=$(FINAL_DEF) || status=1; \
 	exit $$status
