@@ -242,7 +242,7 @@ at ``clk_out`` were 500 ps (fclk) and 553 ps (lclk). The capture pulse ended
 at most 5.5 cycles after ``scan_en`` fell, since the zero-delay simulation
 has no late synchronizer sample. Seeds 2 to 8 passed as well.
 
-``make occ-faults`` plants three faults, kept in ``tests/cases/occ/``, and
+``make occ-sim-bad`` plants three faults, kept in ``tests/cases/occ/``, and
 passes only if each one fails the simulation:
 
 .. list-table::

@@ -126,6 +126,7 @@ module fctx_occ_tb;
   bit in_capture;
   int capture_edges [2];
   int capture_rises [2][$];
+  int capture_falls [2][$];
   int capture_last_edge [2];
   int narrowest [2];
 
@@ -157,6 +158,8 @@ module fctx_occ_tb;
       capture_last_edge[domain] = now();
       if (level) begin
         capture_rises[domain].push_back(now());
+      end else begin
+        capture_falls[domain].push_back(now());
       end
     end
 
@@ -193,8 +196,52 @@ module fctx_occ_tb;
   int result_pairs [3][2];
   int result_interval_min [3][2];
   int result_interval_max [3][2];
+  int result_width_min [3][2];
+  int result_width_max [3][2];
   int result_errors [3][2];
   int latest_close [2];                   // scan_en fall to the end of the capture pulse
+
+  // PULSE REPORT
+  // One line a pattern, in ps: the phase and absolute time of the scan_en
+  // fall, the pulses at the enabled clk_out with their rise times counted
+  // from that fall and their high widths, the scan_en rise, how long clk_out
+  // had been low at each switch of the mux, and the other domain's edges.
+  function automatic string pulse_field(int domain, int index, bit width, int fall_time);
+    if (capture_rises[domain].size() <= index) begin
+      return "-";
+    end
+    if (!width) begin
+      return $sformatf("%0d", capture_rises[domain][index] - fall_time);
+    end
+    if (capture_falls[domain].size() <= index) begin
+      return "-";
+    end
+    return $sformatf("%0d", capture_falls[domain][index] - capture_rises[domain][index]);
+  endfunction
+
+  function automatic void print_pulse_header();
+    $display("%-5s %7s %7s %6s %8s %11s %6s %6s %12s %7s %13s %8s %6s %11s %11s", "pulse", "enabled", "tclk",
+             "phase", "fall", "low_at_fall", "pulses", "launch", "launch_width", "capture", "capture_width",
+             "interval", "rise", "low_at_rise", "other_edges");
+  endfunction
+
+  function automatic void print_pulses(int target, bit tclk_running, int phase, bit enabled, int fall_time,
+                                       int low_at_fall, int rise_time, int low_at_rise);
+    int other;
+    string interval;
+
+    other = 1 - target;
+    interval = "-";
+    if (capture_rises[target].size() >= 2) begin
+      interval = $sformatf("%0d", capture_rises[target][1] - capture_rises[target][0]);
+    end
+    $display("%-5s %7s %7s %6d %8d %11d %6d %6s %12s %7s %13s %8s %6d %11d %11d", "pulse",
+             enabled ? domain_name[target] : "none", tclk_running ? "running" : "stopped", phase, fall_time,
+             low_at_fall, capture_rises[target].size(), pulse_field(target, 0, 1'b0, fall_time),
+             pulse_field(target, 0, 1'b1, fall_time), pulse_field(target, 1, 1'b0, fall_time),
+             pulse_field(target, 1, 1'b1, fall_time), interval, rise_time - fall_time, low_at_rise,
+             capture_edges[other]);
+  endfunction
 
   // SEQUENCE STEPS
   function automatic bit tclk_quiet(bit tclk_running);
@@ -234,7 +281,11 @@ module fctx_occ_tb;
     int expected_edges;
     int row;
     int interval;
+    int width;
     int fall_time;
+    int low_at_fall;
+    int rise_time;
+    int low_at_rise;
 
     errors_before = errors;
     tclk_enable = tclk_running;
@@ -249,9 +300,12 @@ module fctx_occ_tb;
       #(phase);
     end
     check_low_at_switch("falls");
+    low_at_fall = now() - last_edge[target];
     capture_edges = '{0, 0};
     capture_rises[FCLK].delete();
     capture_rises[LCLK].delete();
+    capture_falls[FCLK].delete();
+    capture_falls[LCLK].delete();
     in_capture = 1'b1;
     scan_en = 1'b0;
     fall_time = now();
@@ -266,6 +320,8 @@ module fctx_occ_tb;
       end
     end
     check_low_at_switch("rises");
+    low_at_rise = now() - last_edge[target];
+    rise_time = now();
     scan_en = 1'b1;
     #0;
     in_capture = 1'b0;
@@ -289,6 +345,15 @@ module fctx_occ_tb;
       if (interval > result_interval_max[target][tclk_running]) begin
         result_interval_max[target][tclk_running] = interval;
       end
+      for (int index = 0; index < 2 && index < capture_falls[target].size(); index++) begin
+        width = capture_falls[target][index] - capture_rises[target][index];
+        if (width < result_width_min[target][tclk_running]) begin
+          result_width_min[target][tclk_running] = width;
+        end
+        if (width > result_width_max[target][tclk_running]) begin
+          result_width_max[target][tclk_running] = width;
+        end
+      end
       if (errors == errors_before) begin
         result_pairs[target][tclk_running]++;
       end
@@ -297,6 +362,7 @@ module fctx_occ_tb;
       end
     end
 
+    print_pulses(target, tclk_running, phase, enables[target], fall_time, low_at_fall, rise_time, low_at_rise);
     row = enables == 2'b00 ? NONE : target;
     result_patterns[row][tclk_running]++;
     result_errors[row][tclk_running] += errors - errors_before;
@@ -369,6 +435,8 @@ module fctx_occ_tb;
       for (int mode = 0; mode < 2; mode++) begin
         result_interval_min[row][mode] = TCLK_PERIOD;
         result_interval_max[row][mode] = 0;
+        result_width_min[row][mode] = TCLK_PERIOD;
+        result_width_max[row][mode] = 0;
       end
     end
     if (!$value$plusargs("fault=%s", fault)) begin
@@ -389,6 +457,7 @@ module fctx_occ_tb;
     test_occ_en = 2'b00;
     #(TCLK_PERIOD);
     start_functional_clocks();
+    print_pulse_header();
 
     for (int mode = 0; mode < 2; mode++) begin
       for (int target = 0; target < 2; target++) begin
@@ -415,15 +484,18 @@ module fctx_occ_tb;
     functional_mode();
 
     $display("");
-    $display("%8s %10s %8s %9s %12s %13s %13s %7s", "enabled", "period_ps", "tclk", "patterns", "pulse_pairs", "interval_min", "interval_max", "errors");
+    $display("%8s %10s %8s %9s %12s %13s %13s %10s %10s %7s", "enabled", "period_ps", "tclk", "patterns", "pulse_pairs",
+             "interval_min", "interval_max", "width_min", "width_max", "errors");
     for (int row = 0; row < 3; row++) begin
       for (int mode = 0; mode < 2; mode++) begin
         measured = result_interval_max[row][mode] > 0;
-        $display("%8s %10s %8s %9d %12d %13s %13s %7d", row == NONE ? "none" : domain_name[row],
+        $display("%8s %10s %8s %9d %12d %13s %13s %10s %10s %7d", row == NONE ? "none" : domain_name[row],
                  row == NONE ? "-" : $sformatf("%0d", period[row]), mode == 1 ? "running" : "stopped",
                  result_patterns[row][mode], result_pairs[row][mode],
                  measured ? $sformatf("%0d", result_interval_min[row][mode]) : "-",
-                 measured ? $sformatf("%0d", result_interval_max[row][mode]) : "-", result_errors[row][mode]);
+                 measured ? $sformatf("%0d", result_interval_max[row][mode]) : "-",
+                 measured ? $sformatf("%0d", result_width_min[row][mode]) : "-",
+                 measured ? $sformatf("%0d", result_width_max[row][mode]) : "-", result_errors[row][mode]);
       end
     end
     $display("tclk pulses in shift: %0d, each seen at both outputs", shift_pulses_seen);

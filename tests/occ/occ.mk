@@ -39,7 +39,7 @@ OCC_PLUSARGS := $(if $(OCC_FAULT),+fault=$(OCC_FAULT))
 # carry specify blocks, timing-only wires and an unused notifier.
 OCC_VERILATOR := verilator --timescale 1ps/1ps -Wno-SPECIFYIGN
 
-.PHONY: occ-sim occ-faults occ-lint
+.PHONY: occ-sim occ-sim-bad occ-lint
 
 $(OCC_CELLS): $(OCC_KIT_FILES)
 	mkdir -p $(@D)
@@ -69,20 +69,30 @@ $(OCC_DIR)/Vfctx_occ_tb: $(OCC_SOURCES) $(OCC_TB) $(OCC_CELLS) $(OCC_WAIVER) tes
 	  $(OCC_WAIVER) $(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) > $(OCC_DIR)/build.log 2>&1 \
 	  || { tail -20 $(OCC_DIR)/build.log; exit 1; }
 
-# Every seed gives the controllers' flops another random start state
+# Every seed gives the controllers' flops another random start state. A log
+# without pulse lines for both controllers with tclk stopped and running
+# fails, as the pulse report would then be missing.
+OCC_PULSE_ROWS := fclk.stopped fclk.running lclk.stopped lclk.running
+
 occ-sim: $(OCC_DIR)/Vfctx_occ_tb
 	@status=0; \
 	for seed in $(OCC_SEEDS); do \
 	  log=$(OCC_DIR)/seed$$seed.log; \
 	  $(OCC_DIR)/Vfctx_occ_tb +verilator+rand+reset+2 +verilator+seed+$$seed $(OCC_PLUSARGS) > $$log 2>&1; \
 	  code=$$?; \
-	  if [ $$code -ne 0 ] || ! grep -q '^OCC PASS$$' $$log; then \
+	  missing=""; \
+	  for row in $(OCC_PULSE_ROWS); do \
+	    grep -Eq "^pulse +$${row%.*} +$${row#*.} " $$log || missing="$$missing $$row"; \
+	  done; \
+	  if [ $$code -ne 0 ] || ! grep -q '^OCC PASS$$' $$log || [ -n "$$missing" ]; then \
 	    status=1; \
 	    echo "seed $$seed: failed, see $$log"; \
 	    grep -m 5 '^ERROR' $$log; \
+	    test -z "$$missing" || echo "seed $$seed: no pulse lines for$$missing"; \
 	  elif [ $$seed = $(firstword $(OCC_SEEDS)) ]; then \
 	    echo "seed $$seed:"; \
-	    sed -n '/ enabled /,/^OCC PASS/p' $$log; \
+	    grep '^pulse ' $$log; \
+	    sed -n '/^ *enabled /,/^OCC PASS/p' $$log; \
 	  else \
 	    echo "seed $$seed: OCC PASS"; \
 	  fi; \
@@ -91,7 +101,7 @@ occ-sim: $(OCC_DIR)/Vfctx_occ_tb
 	exit $$status
 
 # A fault passes here only when the simulation fails on it
-occ-faults:
+occ-sim-bad:
 	@status=0; \
 	for fault in $(OCC_FAULTS); do \
 	  rm -f $(OCC_BUILD)/$$fault/seed1.log; \
