@@ -182,7 +182,9 @@ At ``clk_out`` it checks:
 - every tclk pulse in shift present at both outputs
 - ``clk_out`` low at both switches of the mux
 
-The run on Verilator with seed 1 gave:
+Each pattern prints one ``pulse`` line, and the run ends with a summary
+by controller and tclk mode. ``make occ-sim`` at commit a1f280d, on
+Verilator with seed 1, gave:
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +195,7 @@ The run on Verilator with seed 1 gave:
      - patterns
      - correct pulse pairs
      - launch to capture (ps)
+     - pulse width (ps)
      - errors
    * - fclk
      - 1,000
@@ -200,6 +203,7 @@ The run on Verilator with seed 1 gave:
      - 9
      - 9
      - 1,000
+     - 500
      - 0
    * - fclk
      - 1,000
@@ -207,6 +211,7 @@ The run on Verilator with seed 1 gave:
      - 9
      - 9
      - 1,000
+     - 500
      - 0
    * - lclk
      - 1,107
@@ -214,6 +219,7 @@ The run on Verilator with seed 1 gave:
      - 9
      - 9
      - 1,107
+     - 553
      - 0
    * - lclk
      - 1,107
@@ -221,12 +227,14 @@ The run on Verilator with seed 1 gave:
      - 9
      - 9
      - 1,107
+     - 553
      - 0
    * - none
      -
      - stopped
      - 2
      - 0
+     -
      -
      - 0
    * - none
@@ -235,28 +243,53 @@ The run on Verilator with seed 1 gave:
      - 2
      - 0
      -
+     -
      - 0
+
+The excerpt below is from the same run, with the first and last phase of
+each controller. All times are in ps. ``fall`` is the time at which
+``scan_en`` fell, and ``launch``, ``capture`` and ``rise`` (of ``scan_en``)
+are counted from it. The widths are the high phases at ``clk_out``.
+``low_at_fall`` and ``low_at_rise`` give how long ``clk_out`` had been low
+when the mux switched from tclk and back to it, and ``other_edges`` counts
+the edges of the other domain during capture.
+
+.. code-block:: text
+
+   pulse enabled    tclk  phase     fall low_at_fall pulses launch launch_width capture capture_width interval   rise low_at_rise other_edges
+   pulse    fclk stopped      1    51001        1001      2   3999          500    4999           500     1000   8000        2501           0
+   pulse    fclk stopped    999   371999        1999      2   3001          500    4001           500     1000   8000        3499           0
+   pulse    lclk stopped      1   411104        1104      2   4427          553    5534           553     1107   8856        2769           0
+   pulse    lclk stopped   1106   732132        2132      2   3322          553    4429           553     1107   8856        3874           0
+   pulse    fclk running      1   861001        1001      2   3999          500    4999           500     1000   9200        3701           0
+   pulse    fclk running    999  1181999        1999      2   3001          500    4001           500     1000   8300        3799           0
+   pulse    lclk running      1  1220321         321      2   4427          553    5534           553     1107   9956        3869           0
+   pulse    lclk running   1106  1541349        1349      2   3322          553    4429           553     1107   8856        3874           0
 
 All 124 tclk pulses in shift reached both outputs, and the narrowest phases
 at ``clk_out`` were 500 ps (fclk) and 553 ps (lclk). The capture pulse ended
 at most 5.5 cycles after ``scan_en`` fell, since the zero-delay simulation
-has no late synchronizer sample. Seeds 2 to 8 passed as well.
+has no late synchronizer sample. Seeds 2 to 8 passed as well and printed the
+same pulse lines as seed 1.
 
 ``make occ-sim-bad`` plants three faults, kept in ``tests/cases/occ/``, and
-passes only if each one fails the simulation:
+passes only if each one fails the simulation. At commit a1f280d it passed,
+with these failures:
 
 .. list-table::
    :header-rows: 1
 
    * - fault
      - planted as
-     - first failure seen
+     - failures seen
    * - ``three_pulses``: gate open for three cycles
      - patch to a copy of ``fctx_occ``
      - fclk gave 6 edges in capture, expected 4
    * - ``gate_test_enable``: ``scan_en`` on the pulse gate's test enable
      - patch to a copy of ``fctx_occ``
-     - 6 edges in capture and runt pulses down to 62 ps
+     - fclk gave 6 edges in capture, expected 4, and runt pulses down to
+       62 ps
    * - ``tclk_high_switch``: ``scan_en`` rises once while tclk is high
      - testbench plusarg
-     - a tclk pulse of 2,500 ps at ``clk_out``, expected 5,000 ps
+     - fclk gave 5 edges in capture and lclk 1, then a tclk pulse of
+       2,500 ps at ``clk_out``, expected 5,000 ps
