@@ -106,3 +106,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 51,796
      - ``r08-make-signoff.rst``
+   * - r09
+     - 785aa1c
+     - make signoff, clean checkout: SIGNOFF PASS
+     - +185.0 / +25.5 ps
+     - 0
+     - +0.5 ps (FF)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 51,796
+     - ``r09-first-signoff-pass.rst``
