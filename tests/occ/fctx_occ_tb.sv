@@ -220,8 +220,8 @@ module fctx_occ_tb;
   endfunction
 
   function automatic void print_pulse_header();
-    $display("%-5s %7s %7s %6s %8s %11s %6s %6s %12s %7s %13s %8s %6s %11s %11s", "pulse", "enabled", "tclk",
-             "phase", "fall", "low_at_fall", "pulses", "launch", "launch_width", "capture", "capture_width",
+    $display("pulse %7s %7s %6s %8s %11s %6s %6s %12s %7s %13s %8s %6s %11s %11s", "enabled", "tclk", "phase",
+             "fall", "low_at_fall", "pulses", "launch", "launch_width", "capture", "capture_width",
              "interval", "rise", "low_at_rise", "other_edges");
   endfunction
 
@@ -235,7 +235,7 @@ module fctx_occ_tb;
     if (capture_rises[target].size() >= 2) begin
       interval = $sformatf("%0d", capture_rises[target][1] - capture_rises[target][0]);
     end
-    $display("%-5s %7s %7s %6d %8d %11d %6d %6s %12s %7s %13s %8s %6d %11d %11d", "pulse",
+    $display("pulse %7s %7s %6d %8d %11d %6d %6s %12s %7s %13s %8s %6d %11d %11d",
              enabled ? domain_name[target] : "none", tclk_running ? "running" : "stopped", phase, fall_time,
              low_at_fall, capture_rises[target].size(), pulse_field(target, 0, 1'b0, fall_time),
              pulse_field(target, 0, 1'b1, fall_time), pulse_field(target, 1, 1'b0, fall_time),
