@@ -86,10 +86,10 @@ EQUIV_DIFFERENT = 1
 # Four-state event simulation, compiled and run in one call, which exits
 # non-zero on $error, $fatal or a failed assertion. A netlist runs with the
 # kit's cell models without their specify blocks. The caller gives the top
-# module, the sources and the log.
+# module, the sources and the log, and may give a seed in place of SIM_SEED.
 SIM_EXE = poppy
 SIM_THREADS = 4
 SIM_SEED ?= 1
 sim_command = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
-  --seed $(SIM_SEED) --top $(1) $(2) > $(3) 2>&1
-netlist_sim_command = $(call sim_command,$(1),-nospecify $(2),$(3))
+  --seed $(or $(4),$(SIM_SEED)) --top $(1) $(2) > $(3) 2>&1
+netlist_sim_command = $(call sim_command,$(1),-nospecify $(2),$(3),$(4))
