@@ -1,9 +1,14 @@
 # CLOCK-CONTROLLER SIMULATION
 
 OCC_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
+# The simulator's command line, when this file runs on its own
+ifndef sim_command
+include tools/tools.mk
+endif
+
 OCC_BUILD := build/occ
 OCC_SEEDS ?= 1 2 3 4 5 6 7 8
-OCC_JOBS ?= 4
 
 # Planted faults: three_pulses opens the pulse gate for three cycles,
 # gate_test_enable puts scan_en on the pulse gate's test enable, and
@@ -35,7 +40,7 @@ OCC_SOURCES := $(OCC_RTL)
 endif
 OCC_PLUSARGS := $(if $(OCC_FAULT),+fault=$(OCC_FAULT))
 
-# Verilator options. Warnings are waived inside the kit's models only: they
+# Verilator options for the lint. Warnings are waived inside the kit's models only: they
 # carry specify blocks, timing-only wires and an unused notifier.
 OCC_VERILATOR := verilator --timescale 1ps/1ps -Wno-SPECIFYIGN
 
@@ -62,23 +67,18 @@ $(OCC_BUILD)/%/fctx_occ.sv: rtl/fctx_occ.sv tests/cases/occ/%.patch
 	mkdir -p $(@D)
 	patch -s -o - rtl/fctx_occ.sv tests/cases/occ/$*.patch > $@
 
-$(OCC_DIR)/Vfctx_occ_tb: $(OCC_SOURCES) $(OCC_TB) $(OCC_CELLS) $(OCC_WAIVER) tests/occ/occ.mk
-	mkdir -p $(OCC_DIR)
-	$(OCC_VERILATOR) --binary --timing --x-initial unique --build-jobs $(OCC_JOBS) \
-	  --top-module fctx_occ_tb -Mdir $(OCC_DIR)/obj -o ../Vfctx_occ_tb \
-	  $(OCC_WAIVER) $(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) > $(OCC_DIR)/build.log 2>&1 \
-	  || { tail -20 $(OCC_DIR)/build.log; exit 1; }
-
-# Every seed gives the controllers' flops another random start state. A log
-# without pulse lines for both controllers with tclk stopped and running
-# fails, as the pulse report would then be missing.
+# The simulation is four-state, so the controllers' flops start unknown with
+# every seed and must reach a known state on their own. A log without pulse
+# lines for both controllers with tclk stopped and running fails, as the
+# pulse report would then be missing.
 OCC_PULSE_ROWS := fclk.stopped fclk.running lclk.stopped lclk.running
 
-occ-sim: $(OCC_DIR)/Vfctx_occ_tb
+occ-sim: $(OCC_SOURCES) $(OCC_TB) $(OCC_CELLS)
+	@mkdir -p $(OCC_DIR)
 	@status=0; \
 	for seed in $(OCC_SEEDS); do \
 	  log=$(OCC_DIR)/seed$$seed.log; \
-	  $(OCC_DIR)/Vfctx_occ_tb +verilator+rand+reset+2 +verilator+seed+$$seed $(OCC_PLUSARGS) > $$log 2>&1; \
+	  $(call sim_command,fctx_occ_tb,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log,$$seed); \
 	  code=$$?; \
 	  missing=""; \
 	  for row in $(OCC_PULSE_ROWS); do \
