@@ -164,13 +164,14 @@ Clock-controller simulation
 ``make occ-sim`` simulates both controllers with the kit's cell models
 (``tests/occ/fctx_occ_tb.sv``). The kit has Verilog only for its RVT cells,
 so the build copies the three cells with their SLVT names into
-``build/occ/``. The testbench powers up in test mode with the functional
-clocks stopped and the controllers' flops random (eight seeds), then runs
-patterns with ``scan_en`` falling at nine phases of the enabled clock, from
-1 ps after a rising edge to 1 ps before the next, each with tclk stopped
-during capture and with tclk running. Patterns with no controller enabled
-check that neither domain pulses. It waits exactly the minimum capture wait
-of 8 cycles, and ends with a check of functional mode.
+``build/occ/``. The simulation is four-state and runs eight seeds. The
+testbench powers up in test mode with the functional clocks stopped and the
+controllers' flops unknown, then runs patterns with ``scan_en`` falling at
+nine phases of the enabled clock, from 1 ps after a rising edge to 1 ps
+before the next, each with tclk stopped during capture and with tclk
+running. Patterns with no controller enabled check that neither domain
+pulses. It waits exactly the minimum capture wait of 8 cycles, and ends with
+a check of functional mode.
 
 At ``clk_out`` it checks:
 
@@ -270,11 +271,16 @@ All 124 tclk pulses in shift reached both outputs, and the narrowest phases
 at ``clk_out`` were 500 ps (fclk) and 553 ps (lclk). The capture pulse ended
 at most 5.5 cycles after ``scan_en`` fell, since the zero-delay simulation
 has no late synchronizer sample. Seeds 2 to 8 passed as well and printed the
-same pulse lines as seed 1.
+same pulse lines as seed 1, each from its own random start state of the
+flops.
+
+At commit 831a601 ``make occ-sim`` runs on the simulator in four states,
+where the flops start unknown with every seed. It passed, and each of the
+eight seeds printed the same pulse lines and summary as the run above.
 
 ``make occ-sim-bad`` plants three faults, kept in ``tests/cases/occ/``, and
-passes only if each one fails the simulation. At commit a1f280d it passed,
-with these failures:
+passes only if each one fails the simulation. At commits a1f280d and
+831a601 it passed, with the same failures:
 
 .. list-table::
    :header-rows: 1
