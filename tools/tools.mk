@@ -93,3 +93,6 @@ SIM_SEED ?= 1
 sim_command = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
   --seed $(or $(4),$(SIM_SEED)) --top $(1) $(2) > $(3) 2>&1
 netlist_sim_command = $(call sim_command,$(1),-nospecify $(2),$(3),$(4))
+# Two-state run whose module $(5) starts from random values drawn with the
+# seed $(4).
+random_start_sim_command = $(call sim_command,$(1),--two-state=random:$(4) --two-state-module $(5) $(2),$(3),$(4))
