@@ -164,7 +164,9 @@ Clock-controller simulation
 ``make occ-sim`` simulates both controllers with the kit's cell models
 (``tests/occ/fctx_occ_tb.sv``). The kit has Verilog only for its RVT cells,
 so the build copies the three cells with their SLVT names into
-``build/occ/``. The simulation is four-state and runs eight seeds. The
+``build/occ/``. It runs eight seeds: the first in four states, with the
+controllers' flops unknown at power-up, and the others in two states from
+random start values of the controllers' flops, drawn with the seed. The
 testbench powers up in test mode with the functional clocks stopped and the
 controllers' flops unknown, then runs patterns with ``scan_en`` falling at
 nine phases of the enabled clock, from 1 ps after a rising edge to 1 ps
@@ -274,9 +276,11 @@ has no late synchronizer sample. Seeds 2 to 8 passed as well and printed the
 same pulse lines as seed 1, each from its own random start state of the
 flops.
 
-At commit 831a601 ``make occ-sim`` runs on the simulator in four states,
+At commit 831a601 ``make occ-sim`` ran on the simulator in four states,
 where the flops start unknown with every seed. It passed, and each of the
-eight seeds printed the same pulse lines and summary as the run above.
+eight seeds printed the same pulse lines and summary as the run above. Since
+then seeds 2 to 8 start the controllers from random values in two states;
+all eight seeds passed again with the same pulse lines.
 
 ``make occ-sim-bad`` plants three faults, kept in ``tests/cases/occ/``, and
 passes only if each one fails the simulation. At commits a1f280d and

@@ -67,8 +67,9 @@ $(OCC_BUILD)/%/fctx_occ.sv: rtl/fctx_occ.sv tests/cases/occ/%.patch
 	mkdir -p $(@D)
 	patch -s -o - rtl/fctx_occ.sv tests/cases/occ/$*.patch > $@
 
-# The simulation is four-state, so the controllers' flops start unknown with
-# every seed and must reach a known state on their own. A log without pulse
+# The first seed runs in four states, so the controllers' flops start
+# unknown and must reach a known state on their own. The other seeds run in
+# two states from random start values of the controllers. A log without pulse
 # lines for both controllers with tclk stopped and running fails, as the
 # pulse report would then be missing.
 OCC_PULSE_ROWS := fclk.stopped fclk.running lclk.stopped lclk.running
@@ -78,7 +79,11 @@ occ-sim: $(OCC_SOURCES) $(OCC_TB) $(OCC_CELLS)
 	@status=0; \
 	for seed in $(OCC_SEEDS); do \
 	  log=$(OCC_DIR)/seed$$seed.log; \
-	  $(call sim_command,fctx_occ_tb,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log,$$seed); \
+	  if [ $$seed = $(firstword $(OCC_SEEDS)) ]; then \
+	    $(call sim_command,fctx_occ_tb,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log,$$seed); \
+	  else \
+	    $(call random_start_sim_command,fctx_occ_tb,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log,$$seed,fctx_occ); \
+	  fi; \
 	  code=$$?; \
 	  missing=""; \
 	  for row in $(OCC_PULSE_ROWS); do \
