@@ -63,6 +63,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # PLACEMENT
+# The fabric, PCS and receive-event port registers are fixed next to their
+# pins before the first placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/port_registers.tcl
 export PLACE_DENSITY = 0.58
 export SKIP_REPORT_METRICS = 1
 
