@@ -188,6 +188,9 @@ check-floorplan-bad:
 	  grep -E '^(FAIL|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
 	  grep -q '^check_floorplan: [0-9]* failures' $(BUILD)/check_floorplan_bad.log || \
 	    { echo "check-floorplan-bad: the check did not run"; exit 1; }; \
+	  grep -q '^FAIL port registers: fabric in .*(fab0_data\[5\] to u_port0/u_ingress/far_pin_q), 1 over' \
+	    $(BUILD)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: the far port register was not found"; exit 1; }; \
 	  echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
 	fi
 

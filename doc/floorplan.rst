@@ -42,6 +42,32 @@ northmost, at a pitch of 0.288 um on the vertical layers. ``fclk`` and
 the east edge. The register and test pins (114) spread along the north edge at
 0.96 um. That is 306 pins on each side edge and 114 on the north edge.
 
+Port registers
+--------------
+
+The first register behind every fabric, PCS and receive input and the last
+register before every such output stand next to the pin, so that the wire
+between them is short and its hold is set by the clock tree, not by a long
+wire whose estimate and extraction differ. ``flow/port_registers.tcl`` finds
+them from the ports through buffers and inverters, and through one gate more
+where that finds none (the synchronous reset or load enable that synthesis
+puts in front of the pin registers of the valid, receive-event and PCS ready
+inputs). It places each in the free place of the rows next to its pin and
+fixes it, before the first global placement, so that the scan stitching and
+every later stage take it as placed. The one register that ``pcsN_ready``
+reaches and that is not an output register, the skid entry's valid flag, is
+placed at that pin; the output registers that it enables stand at their own
+pins along the band.
+
+The bound on the distance from a pin's centre to its register's data or
+output pin is 5.5 um. A pin lies 2.16 um outside the core, the row begins
+with a 0.108 um end cap, and a register is 1.35 um wide. A side pin every
+0.288 um against a row every 0.27 um leaves about one register to a row,
+and a register that finds its row taken moves one register width inward or
+one row up or down. So the farthest register lies 2.16 + 0.108 + 2 x 1.35 +
+2 x 0.27 = 5.5 um from its pin. ``make check-floorplan`` measures the
+farthest register of each interface against this bound.
+
 Macros
 ------
 

@@ -8,6 +8,7 @@ set unscanned_patterns {u_*rst_sync/* u_occ_*/*}
 set clock_roots {fclk u_occ_fclk lclk u_occ_lclk mclk u_mclk_mux}
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set supply_pin_layers {M8 M9}
+set max_port_register_distance 5.5
 
 foreach lef $::env(FCTX_LEFS) {
   read_lef $lef
@@ -363,6 +364,182 @@ check_edge $block north [expand $block {mclk mrst_n reg_req reg_we reg_addr reg_
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $checked_pins [$bterm getName]] < 0} {
     fail "pins: [$bterm getName] belongs to no planned group"
+  }
+}
+
+# PORT REGISTERS
+# The first register behind each fabric, PCS and receive input and the last
+# register before each such output lie next to the pin. The search passes
+# buffers and inverters, and one gate more where it finds no register without
+# one, since synthesis puts a synchronous reset or a load enable in front of
+# some pin registers. A register that serves an output is measured at that
+# output only.
+proc port_buffer {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc port_input_registers {net gates} {
+  set found {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] eq "D"} {
+          lappend found $iterm
+        }
+      } elseif {[$master isBlock]} {
+        continue
+      } elseif {[port_buffer $inst] || $depth < $gates} {
+        set next [output_of $inst]
+        if {$next ne "NULL"} {
+          lappend queue [list [$next getNet] [expr {[port_buffer $inst] ? $depth : $depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_output_register {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $driver
+    }
+    if {![port_buffer $inst] || [$inst findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc interface_of {bterm} {
+  set name [$bterm getName]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  if {[string match fab* $name]} {
+    return [expr {$input ? "fabric in" : "fabric out"}]
+  }
+  if {[string match pcs* $name]} {
+    return [expr {$input ? "PCS ready" : "PCS out"}]
+  }
+  if {[string match rx* $name] && $input} {
+    return "receive events"
+  }
+  return ""
+}
+
+proc pin_distance {bterm iterm} {
+  set box [$bterm getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set inst_box [[$iterm getInst] getBBox]
+    set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+    set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+  }
+  return [um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+}
+
+set port_interfaces {"fabric in" "fabric out" "PCS out" "PCS ready" "receive events"}
+set output_registers [dict create]
+set port_registers [dict create]
+set unregistered [dict create]
+foreach bterm [$block getBTerms] {
+  set interface [interface_of $bterm]
+  if {$interface eq "" || [$bterm getIoType] eq "INPUT"} {
+    continue
+  }
+  set driver [port_output_register [$bterm getNet]]
+  if {$driver eq ""} {
+    dict lappend unregistered $interface [$bterm getName]
+    continue
+  }
+  dict set output_registers [[$driver getInst] getName] 1
+  dict lappend port_registers $interface [list $bterm [list $driver]]
+}
+foreach interface $port_interfaces {
+  if {![dict exists $port_registers $interface]} {
+    dict set port_registers $interface {}
+  }
+}
+foreach bterm [$block getBTerms] {
+  set interface [interface_of $bterm]
+  if {$interface eq "" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set found [port_input_registers [$bterm getNet] 0]
+  if {[llength $found] == 0} {
+    set found [port_input_registers [$bterm getNet] 1]
+  }
+  set own {}
+  foreach iterm $found {
+    if {![dict exists $output_registers [[$iterm getInst] getName]]} {
+      lappend own $iterm
+    }
+  }
+  if {[llength $found] == 0} {
+    dict lappend unregistered $interface [$bterm getName]
+  } elseif {[llength $own] > 0} {
+    dict lappend port_registers $interface [list $bterm $own]
+  }
+}
+
+foreach interface $port_interfaces {
+  if {[dict exists $unregistered $interface]} {
+    set names [dict get $unregistered $interface]
+    fail "port registers: $interface, no register behind [llength $names] ports, such as [lindex $names 0]"
+  }
+  set entries [dict get $port_registers $interface]
+  if {[llength $entries] == 0} {
+    fail "port registers: $interface, no port with a register found"
+    continue
+  }
+  set farthest -1
+  set over 0
+  foreach entry $entries {
+    lassign $entry bterm iterms
+    foreach iterm $iterms {
+      set distance [pin_distance $bterm $iterm]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_text "[$bterm getName] to [[$iterm getInst] getName]"
+      }
+      if {$distance > $max_port_register_distance} {
+        incr over
+      }
+    }
+  }
+  set text [format "port registers: %-14s %3d ports, farthest %.1f um (%s)" \
+    $interface [llength $entries] $farthest $farthest_text]
+  if {$over > 0} {
+    fail "$text, $over over $max_port_register_distance um"
+  } else {
+    pass $text
   }
 }
 
