@@ -551,3 +551,40 @@ clock-check-bad: $(CHECK_SEQ_LIBS)
 	  exit $$status
 
 .PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad clock-check clock-check-bad
+
+# PORT HOLD PATHS
+# The worst hold path of each port interface at the fast corner, in func and
+# capture, timed three times: with the estimate from the global routes, which
+# the repairs up to global routing see, with the flow's own extraction of the
+# final layout, which the repair after detailed routing sees, and with
+# sign-off's extraction of the same layout (parasitics/FF.spef of a sign-off
+# run). This is a report for run records, not a check, and it fails only
+# when it cannot time all three.
+PORT_PATHS_DIR := $(CHECKS_DIR)/port-paths
+PORT_PATHS_MODES := func capture
+PORT_PATHS_SPEF ?= build/signoff/fctx/parasitics/FF.spef
+PORT_PATHS_FLOW_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+PORT_PATHS_ROUTED ?= $(FINAL_DIR)/$(TOP).odb
+PORT_PATHS_GLOBAL ?= $(ROUTE_DIR)/$(TOP)_grt.odb
+
+# $(1) mode, $(2) database, $(3) SPEF or nothing, $(4) report
+port_paths_command = SIGNOFF_MODE=$(1) FCTX_ODB=$(2) FCTX_SPEF=$(3) FCTX_PORT_REPORT=$(4) \
+  FCTX_LIBS="$(call corner_libs,fast)" FCTX_SDC=$(FCTX_SDC) FCTX_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+  $(call layout_command,scripts/port_paths.tcl) > $(basename $(4)).log 2>&1 || { tail -3 $(basename $(4)).log; exit 1; }
+
+port-paths: $(CHECK_SEQ_LIBS)
+	@$(call require_file,$(PORT_PATHS_SPEF),$@)
+	@$(call require_file,$(PORT_PATHS_FLOW_SPEF),$@)
+	@$(call require_file,$(PORT_PATHS_ROUTED),$@)
+	@$(call require_file,$(PORT_PATHS_GLOBAL),$@)
+	@rm -rf $(PORT_PATHS_DIR)
+	@mkdir -p $(PORT_PATHS_DIR)
+	@for mode in $(PORT_PATHS_MODES); do \
+	  $(call port_paths_command,$$mode,$(PORT_PATHS_GLOBAL),,$(PORT_PATHS_DIR)/$$mode.estimate.rpt); \
+	  $(call port_paths_command,$$mode,$(PORT_PATHS_ROUTED),$(PORT_PATHS_FLOW_SPEF),$(PORT_PATHS_DIR)/$$mode.flow.rpt); \
+	  $(call port_paths_command,$$mode,$(PORT_PATHS_ROUTED),$(PORT_PATHS_SPEF),$(PORT_PATHS_DIR)/$$mode.signoff.rpt); \
+	  grep -h '^port_paths:' $(PORT_PATHS_DIR)/$$mode.estimate.log $(PORT_PATHS_DIR)/$$mode.flow.log \
+	    $(PORT_PATHS_DIR)/$$mode.signoff.log; \
+	done
+
+.PHONY: port-paths
