@@ -44,6 +44,8 @@ layout_command = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(1)
 export FCTX_TOOL_CTS_ARGS = -max_skew 40 -max_slew 55
 # laypnr's commands that the global-routing hook sources.
 export FCTX_TOOL_GLOBAL_ROUTE_TCL = $(CURDIR)/tools/global_route.tcl
+# laypnr's repair on extracted wires, which the detailed-routing hook sources.
+export FCTX_TOOL_ROUTED_REPAIR_TCL = $(CURDIR)/tools/routed_repair.tcl
 # Lines of laypnr's stage logs that the make targets print: the tree's
 # latency and skew, overflow and the tightest area, and the router's markers.
 layout_log_cts = CTS-0901
