@@ -121,7 +121,7 @@ $(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha
 
 ROUTE_DIR := $(BUILD)/route
 GRT_INPUTS := flow/global_route_pre.tcl flow/global_route_post.tcl $(FCTX_TOOL_GLOBAL_ROUTE_TCL)
-ROUTE_INPUTS := flow/detail_route_post.tcl
+ROUTE_INPUTS := flow/detail_route_post.tcl $(FCTX_TOOL_ROUTED_REPAIR_TCL)
 
 grt: $(ROUTE_DIR)/$(TOP)_grt.odb
 

@@ -77,8 +77,14 @@ export SKIP_REPORT_METRICS = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair runs in the flow mode, whose port budgets count from other mean
-# arrivals than the sign-off modes', so hold is repaired 5 ps beyond 0.
+# Hold is repaired to HOLD_SLACK_MARGIN beyond 0 after the tree and at global
+# routing, on estimated wires, and after detailed routing on extracted ones
+# (FCTX_ROUTED_HOLD_MARGIN). The first two count the port budgets from the
+# reference registers chosen after the tree, which read port hold up to 5 ps
+# better than sign-off. The last reads the constraints again on the extracted
+# wires, as sign-off does, so there the margin covers only the difference
+# between the flow's extraction and sign-off's (0.2 ps on the port paths) and
+# the two corners of one session.
 export HOLD_SLACK_MARGIN = 5
 export FCTX_CLOCK_PIN_BUFFER = BUFx4f_ASAP7_75t_SL
 # Data inputs without a buffer of their own get one, kept through repair.
@@ -95,6 +101,11 @@ export FCTX_SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_post.tcl
+# The cuts get the kit's via resistance in ohms before the flow's extraction,
+# as sign-off sets it before its own.
+export FCTX_ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export FCTX_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export FCTX_VIA_OHMS = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 # FILL AND GDS
 # Rows are filled with the platform's filler and decap cells of each
