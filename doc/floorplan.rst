@@ -66,7 +66,9 @@ with a 0.108 um end cap, and a register is 1.35 um wide. A side pin every
 and a register that finds its row taken moves one register width inward or
 one row up or down. So the farthest register lies 2.16 + 0.108 + 2 x 1.35 +
 2 x 0.27 = 5.5 um from its pin. ``make check-floorplan`` measures the
-farthest register of each interface against this bound.
+farthest register of each interface against this bound. In run r10 the
+farthest lay 3.7 um from its pin (``fab2_ready``), and every fabric input
+register 2.8 um or less.
 
 Macros
 ------
