@@ -142,9 +142,10 @@ Not checked
 
 - The whole sign-off was not run: drc, lvs, gatesim, power, ir, electrical,
   routing, antenna and the other checks remain from r08, on another layout.
-- The 507 more hold buffers, 245 of them at the tree in front of SRAM
-  inputs, were not traced. They cost 1,254 cells in all, against the plan's
-  48,000.
+- The design grew by 1,254 cells, against the plan's 48,000. The repairs
+  count 507 more hold buffers (245 of them at the tree, in front of SRAM
+  inputs) and setup repair left 249 more rebuffer cells. Why the tree's hold
+  repair needed more was not traced.
 - The routed netlist was not proved against the RTL, and ``make
   xprop-sim`` and ``make occ-sim`` were not run again (the RTL is
   unchanged).
