@@ -81,7 +81,7 @@ the repair at global routing saw, the flow's own extraction of the final
 layout, and sign-off's extraction of it. It runs on the layout tool's timer,
 which read the r08 fabric path 1.0 ps worse than sign-off's own report
 (-0.5 against +0.5 ps). Before is the layout of r08 (commit 785aa1c builds
-it), after that of commit 78e4923.
+it), after that of commit 17136c3.
 
 ==================  ========  ========  ========  ========  ========  ========
 interface           estimate  flow      sign-off  estimate  flow      sign-off
@@ -134,7 +134,7 @@ check gave fclk 25.7 to 26.7 ps of skew and lclk 30.4 to 43.6 ps
 in func and capture, insertion at most 236.3 ps (lclk, SS), and the scan
 check and ``make scan-sim`` found 15 chains of at most 842 flops shifting on
 the final netlist. ``make equiv`` proved the placed netlist equal to the
-RTL. A second checkout of commit 78e4923 gave the same final DEF, byte for
+RTL. A second checkout of commit 17136c3 gave the same final DEF, byte for
 byte.
 
 Not checked
