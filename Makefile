@@ -77,7 +77,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 PLACE_DIR := $(BUILD)/place
-PLACE_INPUTS := flow/scan_stitch.tcl flow/export.tcl flow/picture.tcl
+PLACE_INPUTS := flow/port_registers.tcl flow/scan_stitch.tcl flow/export.tcl flow/picture.tcl
 
 place: $(PLACE_DIR)/$(TOP).def
 
@@ -121,7 +121,7 @@ $(CTS_DIR)/$(TOP).def: $(CTS_DIR)/inputs.sha
 
 ROUTE_DIR := $(BUILD)/route
 GRT_INPUTS := flow/global_route_pre.tcl flow/global_route_post.tcl $(FCTX_TOOL_GLOBAL_ROUTE_TCL)
-ROUTE_INPUTS := flow/detail_route_post.tcl
+ROUTE_INPUTS := flow/detail_route_post.tcl $(FCTX_TOOL_ROUTED_REPAIR_TCL)
 
 grt: $(ROUTE_DIR)/$(TOP)_grt.odb
 
@@ -188,6 +188,9 @@ check-floorplan-bad:
 	  grep -E '^(FAIL|check_floorplan)' $(BUILD)/check_floorplan_bad.log; \
 	  grep -q '^check_floorplan: [0-9]* failures' $(BUILD)/check_floorplan_bad.log || \
 	    { echo "check-floorplan-bad: the check did not run"; exit 1; }; \
+	  grep -q '^FAIL port registers: fabric in .*(fab0_data\[5\] to u_port0/u_ingress/far_pin_q), 1 over' \
+	    $(BUILD)/check_floorplan_bad.log || \
+	    { echo "check-floorplan-bad: the far port register was not found"; exit 1; }; \
 	  echo "check-floorplan-bad: the bad case was rejected, as it must be"; \
 	fi
 
@@ -556,3 +559,40 @@ clock-check-bad: $(CHECK_SEQ_LIBS)
 	  exit $$status
 
 .PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad clock-check clock-check-bad
+
+# PORT HOLD PATHS
+# The worst hold path of each port interface at the fast corner, in func and
+# capture, timed three times: with the estimate from the global routes, which
+# the repairs up to global routing see, with the flow's own extraction of the
+# final layout, which the repair after detailed routing sees, and with
+# sign-off's extraction of the same layout (parasitics/FF.spef of a sign-off
+# run). This is a report for run records, not a check, and it fails only
+# when it cannot time all three.
+PORT_PATHS_DIR := $(CHECKS_DIR)/port-paths
+PORT_PATHS_MODES := func capture
+PORT_PATHS_SPEF ?= build/signoff/fctx/parasitics/FF.spef
+PORT_PATHS_FLOW_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+PORT_PATHS_ROUTED ?= $(FINAL_DIR)/$(TOP).odb
+PORT_PATHS_GLOBAL ?= $(ROUTE_DIR)/$(TOP)_grt.odb
+
+# $(1) mode, $(2) database, $(3) SPEF or nothing, $(4) report
+port_paths_command = SIGNOFF_MODE=$(1) FCTX_ODB=$(2) FCTX_SPEF=$(3) FCTX_PORT_REPORT=$(4) \
+  FCTX_LIBS="$(call corner_libs,fast)" FCTX_SDC=$(FCTX_SDC) FCTX_SET_RC=$(PLATFORM_DIR)/setRC.tcl \
+  $(call layout_command,scripts/port_paths.tcl) > $(basename $(4)).log 2>&1 || { tail -3 $(basename $(4)).log; exit 1; }
+
+port-paths: $(CHECK_SEQ_LIBS)
+	@$(call require_file,$(PORT_PATHS_SPEF),$@)
+	@$(call require_file,$(PORT_PATHS_FLOW_SPEF),$@)
+	@$(call require_file,$(PORT_PATHS_ROUTED),$@)
+	@$(call require_file,$(PORT_PATHS_GLOBAL),$@)
+	@rm -rf $(PORT_PATHS_DIR)
+	@mkdir -p $(PORT_PATHS_DIR)
+	@for mode in $(PORT_PATHS_MODES); do \
+	  $(call port_paths_command,$$mode,$(PORT_PATHS_GLOBAL),,$(PORT_PATHS_DIR)/$$mode.estimate.rpt); \
+	  $(call port_paths_command,$$mode,$(PORT_PATHS_ROUTED),$(PORT_PATHS_FLOW_SPEF),$(PORT_PATHS_DIR)/$$mode.flow.rpt); \
+	  $(call port_paths_command,$$mode,$(PORT_PATHS_ROUTED),$(PORT_PATHS_SPEF),$(PORT_PATHS_DIR)/$$mode.signoff.rpt); \
+	  grep -h '^port_paths:' $(PORT_PATHS_DIR)/$$mode.estimate.log $(PORT_PATHS_DIR)/$$mode.flow.log \
+	    $(PORT_PATHS_DIR)/$$mode.signoff.log; \
+	done
+
+.PHONY: port-paths
