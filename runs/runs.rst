@@ -117,3 +117,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 51,796
      - ``r09-first-signoff-pass.rst``
+   * - r10
+     - 17136c3
+     - GDS; sign-off parasitics, slack and clocks
+     - +173.7 / +48.9 ps
+     - 0
+     - +5.9 ps (FF, tclk in capture)
+     - none over the real capacity
+     - 0 router markers
+     - 21,473 um2
+     - 53,050
+     - ``r10-port-registers.rst``
