@@ -128,3 +128,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 53,050
      - ``r10-port-registers.rst``
+   * - r11
+     - 73ac54e
+     - make signoff, clean checkout, recorded: SIGNOFF PASS
+     - +173.7 / +48.9 ps
+     - 0
+     - +5.9 ps (FF, tclk in capture)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 53,050
+     - ``r11-recorded-signoff-pass.rst``
