@@ -53,6 +53,14 @@ layout_log_route = Violations left|Total wire length =
 # PICTURES AND OWN CHECKS (OpenROAD)
 openroad_command = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 $(1)
 
+# HAND-OFF VIEWS
+# The layout tool writes the netlists, the abstract and the timing models
+# from its own database, and OpenSTA reads the views back. Both run on at
+# most four threads here.
+VIEWS_THREADS ?= 4
+views_layout_command = $(LAYOUT_EXE) -exit -no_init -threads $(VIEWS_THREADS) $(1)
+sta_command = sta -exit -no_init -threads $(VIEWS_THREADS) $(1)
+
 # EQUIVALENCE
 # The reference is the RTL as flat word-level cells, with the macros as boxes
 # and without the ports that the caller names. The caller gives its path.
