@@ -294,7 +294,7 @@ doc-picture: $(LAYOUT_PICTURE_DEF)
 # the same layout. Every part runs, and the target fails if any of them fails.
 FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan
 
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out build/signoff/fctx || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) \
@@ -548,3 +548,5 @@ clock-check-bad: $(CHECK_SEQ_LIBS)
 	  exit $$status
 
 .PHONY: scan-sim scan-sim-bad xprop-sim xprop-sim-bad clock-check clock-check-bad
+
+include scripts/views.mk
