@@ -292,7 +292,7 @@ doc-picture: $(LAYOUT_PICTURE_DEF)
 # WHOLE SIGN-OFF
 # The sign-off command on the final layout, then the project's own checks on
 # the same layout. Every part runs, and the target fails if any of them fails.
-FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan
+FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan views-check
 
 signoff: final views
 	@status=0; \

@@ -107,3 +107,117 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP)_%.spef $(call view_s
 	  grep '^views_liberty:' $(VIEWS_DIR)/liberty_$*.log; \
 	  python3 scripts/model_clock_paths.py $@.written $@ && rm $@.written; $(view_done)
 
+# VIEW CHECKS
+# Each view is read back and held to the layout, the RTL and the block's own
+# timing. A missing view, an unread line or a crash fails.
+VIEWS_CHECK_DIR := $(CHECKS_DIR)/views
+VIEWS_CHECK_BAD_DIR := $(CHECKS_DIR)/views-bad
+VIEWS_WRAPPER_TOP := views_top
+TOP_RTL := rtl/$(TOP).sv
+
+# Edges from the floorplan's pin plan
+VIEWS_SIDES := west=fab*,fclk,frst_n east=pcs*,rx*,lclk,lrst_n north=mclk,mrst_n,reg_*,tclk,test_*,scan_*
+SIGNAL_PIN_LAYERS := M4 M5
+OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7
+SUPPLY_PINS := VDD=POWER VSS=GROUND
+
+# Model figures against the routed block's, in ps or percent, whichever is larger
+LIBERTY_TOLERANCE_PS := 2
+LIBERTY_TOLERANCE_PCT := 1
+
+# $(1) LEF
+lef_check = python3 scripts/views_check.py lef --lef $(1) --def $(FINAL_DEF) --rtl $(TOP_RTL) --macro $(TOP) \
+  $(addprefix --side ,$(VIEWS_SIDES)) --signal-layers $(SIGNAL_PIN_LAYERS) $(addprefix --supply ,$(SUPPLY_PINS)) \
+  --supply-layers $(SUPPLY_PIN_LAYERS) --obstructed-layers $(OBSTRUCTED_LAYERS)
+
+views-check-lef:
+	@$(call require_file,$(VIEW_LEF),$@)
+	@$(call lef_check,$(VIEW_LEF))
+
+# $(1) netlist, $(2) netlist with the physical cells
+netlist_check = python3 scripts/views_check.py netlist --def $(FINAL_DEF) --netlist $(1) --physical-netlist $(2) \
+  --module $(TOP) --physical-cells $(PHYSICAL_ONLY_CELLS)
+
+views-check-netlist:
+	@$(call require_file,$(VIEW_NETLIST),$@)
+	@$(call require_file,$(VIEW_NETLIST_PHYSICAL),$@)
+	@$(call netlist_check,$(VIEW_NETLIST),$(VIEW_NETLIST_PHYSICAL))
+
+# $(1) netlist, $(2) corner and SPEF pairs, $(3) log
+spef_check = FCTX_LIBS='$(call view_libs,SS)' FCTX_NETLIST=$(1) FCTX_TOP=$(TOP) FCTX_SPEFS='$(2)' \
+  $(call sta_command,scripts/views_spef_check.tcl) > $(3) 2>&1; status=$$?; \
+  grep '^spef\|^views_spef_check:' $(3) || tail -5 $(3); \
+  grep -h 'Warning.*spef\|Error' $(3) | head -5; \
+  test $$status -eq 0 && grep -q '^views_spef_check: 0 failures' $(3) && ! grep -q 'Warning.*spef\|Error' $(3)
+
+views-check-spef: $(VIEW_SEQ_LIBS)
+	@$(call require_file,$(VIEW_NETLIST),$@)
+	@for spef in $(VIEW_SPEFS); do $(call require_file,$$spef,$@); done
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call spef_check,$(VIEW_NETLIST),$(foreach corner,$(VIEWS_CORNERS),$(corner) $(call view_spef,$(corner))),$(VIEWS_CHECK_DIR)/spef.log)
+
+# Each mode's file is read alone on the netlist. A warning, an error, or a
+# trace of the project's environment or helper fails.
+SDC_FORBIDDEN := source SIGNOFF_ ::env at_mean_arrival mean_clock_arrival
+
+# $(1) SDC, $(2) log
+sdc_check = FCTX_LIBS='$(call view_libs,SS)' FCTX_NETLIST=$(VIEW_NETLIST) FCTX_TOP=$(TOP) FCTX_MODE_SDC=$(1) \
+  $(call sta_command,scripts/views_sdc_check.tcl) > $(2) 2>&1; status=$$?; \
+  grep -h '^views_sdc_check:' $(2) || tail -3 $(2); \
+  grep -v 'Warning 1212\|STA-1212' $(2) | grep -i 'warning\|error' | head -5 | sed "s/^/$(notdir $(1)): FAIL /"; \
+  for word in $(SDC_FORBIDDEN); do grep -n -F -- "$$word" $(1) | head -2 | sed "s/^/$(notdir $(1)): FAIL names $$word at line /"; done; \
+  test $$status -eq 0 && grep -q '^views_sdc_check:' $(2) && \
+  ! grep -v 'Warning 1212\|STA-1212' $(2) | grep -qi 'warning\|error' && \
+  ! grep -q -F $(addprefix -e ,$(SDC_FORBIDDEN)) $(1)
+
+views-check-sdc: $(VIEW_SEQ_LIBS)
+	@$(call require_file,$(VIEW_NETLIST),$@)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; for mode in $(VIEWS_MODES); do \
+	  $(call require_file,$(VIEWS_DIR)/$(TOP)_$$mode.sdc,$@); \
+	  { $(call sdc_check,$(VIEWS_DIR)/$(TOP)_$$mode.sdc,$(VIEWS_CHECK_DIR)/sdc_$$mode.log); } || status=1; \
+	done; exit $$status
+
+# The routed block is timed from the netlist, the corner's SPEF and the
+# model's SDC, and the model from a one-cell wrapper with the same clocks,
+# loads and derates. $(1) corner, $(2) folder
+define block_figures
+	@mkdir -p $(2)
+	@FCTX_LIBS='$(call view_libs,$(1))' FCTX_NETLIST=$(VIEW_NETLIST) FCTX_TOP=$(TOP) FCTX_SPEF=$(call view_spef,$(1)) \
+	  FCTX_MODE_SDC=$(call view_sdc,$(VIEWS_MODEL_MODE)) FCTX_FIGURES=$(2)/block_$(1).tsv \
+	  $(call sta_command,scripts/views_port_timing.tcl) $(call run_logged,$@,$(2)/block_$(1).log)
+endef
+
+# $(1) corner, $(2) Liberty, $(3) folder of the block's figures, $(4) folder
+define model_figures
+	@mkdir -p $(4)
+	@python3 scripts/views_check.py wrapper --netlist $(VIEW_NETLIST) --cell $(TOP) --top $(VIEWS_WRAPPER_TOP) \
+	  --out $(4)/wrapper.v > /dev/null
+	@FCTX_LIBS=$(2) FCTX_NETLIST=$(4)/wrapper.v FCTX_TOP=$(VIEWS_WRAPPER_TOP) \
+	  FCTX_PORT_CLOCKS=$(3)/block_$(1).tsv.clocks FCTX_FIGURES=$(4)/model_$(1).tsv \
+	  $(call sta_command,scripts/views_port_timing.tcl) $(call run_logged,$@,$(4)/model_$(1).log)
+endef
+
+# The same arguments; the findings go to liberty_CORNER.txt in the folder.
+liberty_compare = python3 scripts/views_check.py liberty --liberty $(2) --lef $(VIEW_LEF) --cell $(TOP) --corner $(1) \
+  --block-figures $(3)/block_$(1).tsv --model-figures $(4)/model_$(1).tsv \
+  --tolerance-ps $(LIBERTY_TOLERANCE_PS) --tolerance-pct $(LIBERTY_TOLERANCE_PCT) > $(4)/liberty_$(1).txt
+
+views-check-liberty-%: $(VIEW_SEQ_LIBS)
+	@$(call require_file,$(call view_liberty,$*),$@)
+	@$(call require_file,$(VIEW_LEF),$@)
+	@$(call require_file,$(VIEW_NETLIST),$@)
+	@$(call require_file,$(call view_sdc,$(VIEWS_MODEL_MODE)),$@)
+	$(call block_figures,$*,$(VIEWS_CHECK_DIR))
+	$(call model_figures,$*,$(call view_liberty,$*),$(VIEWS_CHECK_DIR),$(VIEWS_CHECK_DIR))
+	@$(call liberty_compare,$*,$(call view_liberty,$*),$(VIEWS_CHECK_DIR),$(VIEWS_CHECK_DIR)); status=$$?; \
+	  grep -v ': FAIL' $(VIEWS_CHECK_DIR)/liberty_$*.txt; grep ': FAIL' $(VIEWS_CHECK_DIR)/liberty_$*.txt | head -8; exit $$status
+
+VIEWS_CHECKS := views-check-lef views-check-netlist views-check-spef views-check-sdc $(addprefix views-check-liberty-,$(VIEWS_CORNERS))
+
+views-check:
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k $(VIEWS_CHECKS); status=$$?; \
+	  echo "views-check: $$(( $$(date +%s) - start )) s, $$(test $$status -eq 0 && echo 'every view passed' || echo 'FAILED')"; \
+	  exit $$status
+
+.PHONY: views-check views-check-lef views-check-netlist views-check-spef views-check-sdc
