@@ -221,3 +221,83 @@ views-check:
 	  exit $$status
 
 .PHONY: views-check views-check-lef views-check-netlist views-check-spef views-check-sdc
+
+# BAD CASES
+# Copies of the built views with faults planted by tests/cases/views/
+# plant_faults.py. Each check must reject its copy with a finding for every
+# planted fault; a check that does not run fails here as well.
+PLANT_FAULTS := python3 tests/cases/views/plant_faults.py
+
+# $(1) case, $(2) log, $(3) exit status, $(4) findings, each in single quotes
+define expect_rejected
+	@if [ $(3) -eq 0 ]; then \
+	  echo "$@: the $(1) case passed"; exit 1; \
+	elif grep -q 'could not run\|^Error' $(2); then \
+	  grep 'could not run\|^Error' $(2); echo "$@: the $(1) check did not run"; exit 1; \
+	fi; \
+	missing=0; \
+	for finding in $(4); do \
+	  grep -F -- "$$finding" $(2) | head -1 | grep . || { echo "$@: no finding '$$finding'"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 && echo "$@: the $(1) case was rejected for its planted faults, as it must be"
+endef
+
+views-check-lef-bad:
+	@$(call require_file,$(VIEW_LEF),$@)
+	@mkdir -p $(VIEWS_CHECK_BAD_DIR)
+	@$(PLANT_FAULTS) lef_pins $(VIEW_LEF) $(VIEWS_CHECK_BAD_DIR)/pins.lef
+	@$(PLANT_FAULTS) lef_size $(VIEW_LEF) $(VIEWS_CHECK_BAD_DIR)/size.lef
+	@$(call lef_check,$(VIEWS_CHECK_BAD_DIR)/pins.lef) > $(VIEWS_CHECK_BAD_DIR)/lef_pins.log; echo $$? > $(VIEWS_CHECK_BAD_DIR)/lef_pins.status
+	$(call expect_rejected,pin,$(VIEWS_CHECK_BAD_DIR)/lef_pins.log,$$(cat $(VIEWS_CHECK_BAD_DIR)/lef_pins.status), \
+	  'pin fab0_valid is on the east edge' 'pin reg_ack is input' 'port scan_in[3] has no pin' 'M3 is not obstructed')
+	@$(call lef_check,$(VIEWS_CHECK_BAD_DIR)/size.lef) > $(VIEWS_CHECK_BAD_DIR)/lef_size.log; echo $$? > $(VIEWS_CHECK_BAD_DIR)/lef_size.status
+	$(call expect_rejected,size,$(VIEWS_CHECK_BAD_DIR)/lef_size.log,$$(cat $(VIEWS_CHECK_BAD_DIR)/lef_size.status), \
+	  'FAIL size 189.918 x 120.15 um')
+
+views-check-netlist-bad:
+	@$(call require_file,$(VIEW_NETLIST),$@)
+	@mkdir -p $(VIEWS_CHECK_BAD_DIR)
+	@$(PLANT_FAULTS) netlist $(VIEW_NETLIST) $(VIEWS_CHECK_BAD_DIR)/netlist.v
+	@$(call netlist_check,$(VIEWS_CHECK_BAD_DIR)/netlist.v,$(VIEW_NETLIST_PHYSICAL)) > $(VIEWS_CHECK_BAD_DIR)/netlist.log; \
+	  echo $$? > $(VIEWS_CHECK_BAD_DIR)/netlist.status
+	$(call expect_rejected,netlist,$(VIEWS_CHECK_BAD_DIR)/netlist.log,$$(cat $(VIEWS_CHECK_BAD_DIR)/netlist.status), \
+	  'instance fclk_up_xd_q$$_DFF_P_ ' 'net _0001_ of the DEF is missing')
+
+views-check-spef-bad: $(VIEW_SEQ_LIBS)
+	@$(call require_file,$(call view_spef,SS),$@)
+	@mkdir -p $(VIEWS_CHECK_BAD_DIR)
+	@$(PLANT_FAULTS) spef $(call view_spef,SS) $(VIEWS_CHECK_BAD_DIR)/SS.spef
+	@$(call spef_check,$(VIEW_NETLIST),SS $(VIEWS_CHECK_BAD_DIR)/SS.spef,$(VIEWS_CHECK_BAD_DIR)/spef.log) \
+	  > /dev/null; echo $$? > $(VIEWS_CHECK_BAD_DIR)/spef.status
+	$(call expect_rejected,parasitics,$(VIEWS_CHECK_BAD_DIR)/spef.log,$$(cat $(VIEWS_CHECK_BAD_DIR)/spef.status), \
+	  'FAIL the net of u_frst_sync\/' 'has loads and no parasitics' 'views_spef_check: 1 failures')
+
+views-check-sdc-bad: $(VIEW_SEQ_LIBS)
+	@$(call require_file,$(call view_sdc,capture),$@)
+	@mkdir -p $(VIEWS_CHECK_BAD_DIR)
+	@$(PLANT_FAULTS) sdc $(call view_sdc,capture) $(VIEWS_CHECK_BAD_DIR)/capture.sdc
+	@{ $(call sdc_check,$(VIEWS_CHECK_BAD_DIR)/capture.sdc,$(VIEWS_CHECK_BAD_DIR)/sdc.log); } > $(VIEWS_CHECK_BAD_DIR)/sdc.txt; \
+	  echo $$? > $(VIEWS_CHECK_BAD_DIR)/sdc.status
+	$(call expect_rejected,constraints,$(VIEWS_CHECK_BAD_DIR)/sdc.txt,$$(cat $(VIEWS_CHECK_BAD_DIR)/sdc.status), \
+	  '_gone/D' 'names source at line')
+
+views-check-liberty-bad: $(VIEW_SEQ_LIBS)
+	@$(call require_file,$(call view_liberty,SS),$@)
+	@$(call require_file,$(call view_sdc,$(VIEWS_MODEL_MODE)),$@)
+	@mkdir -p $(VIEWS_CHECK_BAD_DIR)
+	@$(PLANT_FAULTS) liberty $(call view_liberty,SS) $(VIEWS_CHECK_BAD_DIR)/SS.lib
+	$(call block_figures,SS,$(VIEWS_CHECK_BAD_DIR))
+	$(call model_figures,SS,$(VIEWS_CHECK_BAD_DIR)/SS.lib,$(VIEWS_CHECK_BAD_DIR),$(VIEWS_CHECK_BAD_DIR))
+	@$(call liberty_compare,SS,$(VIEWS_CHECK_BAD_DIR)/SS.lib,$(VIEWS_CHECK_BAD_DIR),$(VIEWS_CHECK_BAD_DIR)); \
+	  echo $$? > $(VIEWS_CHECK_BAD_DIR)/liberty_SS.status; grep -v ': FAIL' $(VIEWS_CHECK_BAD_DIR)/liberty_SS.txt
+	$(call expect_rejected,timing model,$(VIEWS_CHECK_BAD_DIR)/liberty_SS.txt,$$(cat $(VIEWS_CHECK_BAD_DIR)/liberty_SS.status), \
+	  'fab1_data[5]: setup' 'rx0_frame[1]: hold' 'port pcs2_ready is output')
+
+VIEWS_CHECKS_BAD := views-check-lef-bad views-check-netlist-bad views-check-spef-bad views-check-sdc-bad \
+  views-check-liberty-bad
+
+views-check-bad:
+	@rm -rf $(VIEWS_CHECK_BAD_DIR)
+	@$(MAKE) --no-print-directory -k $(VIEWS_CHECKS_BAD)
+
+.PHONY: views-check-bad $(VIEWS_CHECKS_BAD)
