@@ -61,6 +61,120 @@ Physical
 - The SRAMs take 1.5 mW each for IR analysis. The IR-drop limit of 3% per rail
   is shared between the block and the top, since their drops add.
 
-``make final`` builds the routed database, DEF and GDS. The other hand-off
-views (LEF, Liberty per corner, final netlist, SPEF and the SDC of each mode)
-are not built yet.
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout into
+``build/fctx/views/``, and rebuilds the layout first if a committed input has
+changed. ``make signoff`` builds them too. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written by
+   * - layout
+     - ``fctx_top.gds``
+     - copy of the final GDS
+   * - netlist for simulation and timing
+     - ``fctx_top.v``
+     - the layout tool, without tap, fill and decap cells
+   * - netlist for LVS
+     - ``fctx_top.physical.v``
+     - the layout tool, every cell and the VDD and VSS connections
+   * - parasitics
+     - ``fctx_top_SS.spef``, ``fctx_top_TT.spef``, ``fctx_top_FF.spef``
+     - OpenROAD's extraction with the platform's rules
+   * - constraints
+     - ``fctx_top_func.sdc``, ``fctx_top_shift.sdc``, ``fctx_top_capture.sdc``
+     - ``scripts/mode_sdc.tcl``
+   * - abstract
+     - ``fctx_top.lef``
+     - the layout tool
+   * - timing model
+     - ``fctx_top_SS.lib``, ``fctx_top_TT.lib``, ``fctx_top_FF.lib``
+     - the layout tool, one session a corner
+
+The corners are the kit's SS, TT and FF libraries in all three threshold
+flavours, with the register file's one typical view. The platform's
+extraction rules have a single RC corner, so the three SPEF files hold the
+same parasitics and are named by corner only so that each is read with its
+own libraries. Their divider is ``|``, because the flat names keep ``/`` from
+the synthesis hierarchy.
+
+The SDC files are plain commands that need neither ``SIGNOFF_MODE`` nor the
+sign-off helper. Each is ``constraints/fctx.sdc`` run in its mode on the
+routed layout, with every object written out by name and each port budget
+counted from a named register clock pin, the one nearest the mean arrival at
+every corner. The reasons of the source file stand above each command. Names
+that hold ``/`` are escaped as in the netlist, so the files suit a reader of
+the netlist views.
+
+The abstract is the die (189.702 x 120.150 um) with every signal pin on its
+edge (M4 on the west and east edges, M5 on the north edge), M1 to M7
+obstructed over the whole block, and VDD and VSS as pins on their M8 and M9
+straps. M8 and M9 carry no obstruction.
+
+The timing model covers functional mode only. It is written from
+``fctx_top_func.sdc`` without the driving cells, and holds:
+
+- setup and hold of every budgeted input against ``fclk``, ``lclk`` or
+  ``mclk``, by clock and data slew, with the block's 5% derates included
+- early and late clock to output of every budgeted output and of the scan
+  outputs, by clock slew and load, without derates, so that the top's own
+  derates apply
+- recovery of the three reset pins, minimum period and pulse width of the
+  clocks, and pin capacitances
+
+It leaves out clock uncertainty, which the top sets, and the clock tree path
+groups, because OpenSTA adds them to arcs that already hold the latency. Their
+figures stay in a comment at the head of each file (at SS, fclk 15.0 to
+222.0 ps, lclk 15.2 to 251.6 ps and mclk 117.2 to 139.0 ps). It has no arcs for ``tclk``,
+``scan_in``, ``scan_en``, ``test_mode`` and ``test_occ_en``, which are held
+in functional mode. A test-mode model would add one file per corner written
+from ``fctx_top_shift.sdc`` (``tclk`` to ``scan_in``, ``scan_out`` and the
+test controls) and one from ``fctx_top_capture.sdc``. It is not built.
+
+View checks
+-----------
+
+``make views-check`` reads each view back and fails on a missing file or an
+unread line. ``make views-check-bad`` plants faults in copies of the views
+(``tests/cases/views/plant_faults.py``) and passes only when each check
+rejects its copy for every planted fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what is held
+     - result (``make views-check``, commit 0e0b7c9)
+   * - ``views-check-lef``
+     - die size, every RTL port on its edge with its direction, M1 to M7
+       obstructed, supply pins on M8 and M9 only
+     - pass: 306 ports west, 306 east, 114 north
+   * - ``views-check-netlist``
+     - every instance and net of the final DEF in both netlists
+     - pass: 51,808 and 122,042 instances, 54,870 nets
+   * - ``views-check-spef``
+     - every net of the netlist annotated in each corner's file
+     - pass: 53,594 of 54,870 nets, the other 1,276 being drivers without a
+       load (1,252 unused carry outputs, 20 unread ``reg_wdata`` bits and 4
+       tie cells)
+   * - ``views-check-sdc``
+     - each mode's file read alone on the netlist without warnings
+     - pass
+   * - ``views-check-liberty-SS``, ``-TT``, ``-FF``
+     - every port with the LEF's direction, and setup, hold and clock to
+       output of the 685 budgeted ports within 2 ps or 1% of OpenSTA's timing
+       of the netlist with that corner's SPEF
+     - fail: 5, 2 and 2 figures at ``pcsN_ready`` are up to 13.0 ps
+       (SS), 4.5 ps (TT) and 3.2 ps (FF) pessimistic, and the other 1,322
+       figures of each corner agree within 1.6, 0.8 and 0.5 ps
+
+The model repeats the layout tool's own timing of the block to 0.01 ps. The
+gap at ``pcsN_ready`` is between that tool and OpenSTA: on the path from
+``pcs1_ready`` at SS one OA33x2 gate (``u_port1/u_prim/_1281_``) takes
+100.1 ps in the layout tool and 87.4 ps in OpenSTA at the same slew and
+load.
