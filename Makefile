@@ -302,10 +302,10 @@ doc-picture:
 # The sign-off command on the final layout, then the project's own checks on
 # the same layout. Every part runs, and the target fails if any of them fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
-FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan
+FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan views-check
 SIGNOFF_ARGS ?=
 
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/fctx || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) \
@@ -596,3 +596,4 @@ port-paths: $(CHECK_SEQ_LIBS)
 	done
 
 .PHONY: port-paths
+include scripts/views.mk
