@@ -2,22 +2,86 @@ Integration notes
 =================
 
 These notes are for the switch top that places 16 copies of Vardar-FCTX. The
-ports and their behaviour are in :doc:`interface`; what follows is what the
-top must provide or may rely on.
+ports and their behaviour are in :doc:`interface`, the scan and tester
+sequence in :doc:`test`. What follows is what the top must provide and what
+it may rely on. Figures name the run that measured them (``runs/``).
+
+Corners and modes
+-----------------
+
+The block is signed off at three corners of the kit's libraries, in all three
+threshold flavours, with 5% on-chip variation:
+
+======  =========================================  ==========================
+corner  libraries                                  used for
+======  =========================================  ==========================
+SS      slow, 0.63 V, 100 C                        setup and hold
+TT      typical                                    setup, hold, power, IR drop
+FF      fast                                       hold
+======  =========================================  ==========================
+
+The register file has one typical view, which serves every corner. Three
+modes are constrained, each in one SDC of the hand-off views:
+
+- ``func``: ``fclk``, ``lclk`` and ``mclk`` run, ``test_mode``, ``scan_en``
+  and ``test_occ_en`` are low.
+- ``shift``: ``test_mode`` and ``scan_en`` are high and every scan flop
+  shifts on ``tclk``. The functional clocks keep running, since they clock
+  the controllers' own flops.
+- ``capture``: ``test_mode`` is high and ``scan_en`` low. The enabled
+  controller gives one launch and one capture pulse of ``fclk`` or ``lclk``
+  at full speed, and the mclk domain captures on ``tclk``.
 
 Clocks
 ------
 
 - ``fclk`` (1,000 ps), ``lclk`` (1,107 ps), ``mclk`` (10 ns) and ``tclk``
-  (10 ns) are asynchronous to each other. Each fast clock enters at its pin
-  and passes the block's own clock controller before its tree, so the block's
-  clock latency is counted from the pin.
-- Port budgets are from the mean clock arrival at the port registers: fabric
-  inputs 500 ps, fabric outputs 450 ps, PCS outputs 440 ps, ``pcsN_ready``
-  400 ps, receive events 440 ps, register port 4 ns, scan and test ports 40%
-  of the tclk period. The top's own flops must leave the rest of the period.
+  (10 ns) are asynchronous to each other. ``fclk`` enters at mid-height on
+  the west edge, ``lclk`` at mid-height on the east edge, ``mclk`` and
+  ``tclk`` on the north edge.
+- Each fast clock passes the block's own clock controller (``u_occ_fclk``,
+  ``u_occ_lclk``) next to its pin before its tree, and ``mclk`` passes the
+  test mux ``u_mclk_mux``, so func and capture share one tree. The block's
+  latency counts from the pin. In run r11 the sinks lay 183.5 to 210.2 ps
+  (``fclk``), 192.7 to 236.3 ps (``lclk``) and 139.0 to 141.0 ps (``mclk``)
+  from their pins at SS, and 107.5 to 147.1 ps for the fast clocks at FF.
+  The timing models keep these latencies in their arcs, so the top balances
+  its own tree against them.
+- In test mode the top's tester controller must keep the sequence of
+  :doc:`test` (section Tester sequence): switch ``scan_en`` only while
+  ``tclk`` is low, wait at least 8 cycles of the enabled functional clock
+  after ``scan_en`` falls, and enter and leave test mode with the functional
+  clocks stopped or the block in reset. The controllers hold no
+  synchronizer in the clock select, so this sequence is what keeps the
+  handover glitch-free (``make occ-sim``).
 - Every clock must run while its reset pin is low, since the reset
   synchronizers assert on a clock edge.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers, which stand
+within 5.5 um of their pins (:doc:`floorplan`, section Port registers):
+
+======================================  ==========  ============
+ports                                   direction   budget
+======================================  ==========  ============
+``fabN_data``, ``_valid``, ``_sof``,    in          500 ps
+``_eof``, ``_half``, ``_class``,
+``_delim``
+``fabN_ready``, ``fabN_credit``         out         450 ps
+``pcsN_data``, ``pcsN_ctrl``            out         440 ps
+``pcsN_ready``                          in          400 ps
+``rxN_*``                               in          440 ps
+``reg_*``                               in and out  4 ns
+``scan_*``, ``test_*``                  in and out  40% of tclk
+======================================  ==========  ============
+
+The top's own flops must leave the rest of each period. The port registers
+of one clock are clocked within 66.4 ps of each other (sign-off's port skew,
+run r11), so the budgets hold at every port register of a clock. Inputs are
+checked with a BUFx2 driver, outputs with a 4 fF load. ``fabN_ready`` and
+``fabN_credit`` come straight from flops.
 
 Resets and start-up
 -------------------
@@ -41,25 +105,55 @@ Fabric
 - The fabric sends frames of 3 to 267 words (header and data field only),
   without gaps once started, and starts a frame of a class only while it
   holds a credit of that class.
-- ``fabN_ready`` and ``fabN_credit`` come straight from flops.
 
 Test
 ----
 
 - 15 scan chains (``scan_in[14:0]``, ``scan_out[14:0]``), each in one clock
-  domain and at most 842 flops long. The tester
-  sequence is in :doc:`test`.
+  domain and at most 842 flops long.
 - ``test_mode``, ``scan_en`` and ``test_occ_en`` are low in functional mode.
 
-Physical
---------
+Pins and power
+--------------
 
-- Fabric pins on the west edge, PCS and receive pins on the east edge, port 0
-  northmost, register and test pins on the north edge (:doc:`floorplan`).
-- Signals use M2 to M7. M8 and M9 carry only the supply straps, which are the
-  block's power pins for the top.
-- The SRAMs take 1.5 mW each for IR analysis. The IR-drop limit of 3% per rail
-  is shared between the block and the top, since their drops add.
+============  =====  =====================================================
+edge          pins   content
+============  =====  =====================================================
+west          306    four bands of 76 fabric pins, port 0 northmost, with
+                     ``fclk`` and ``frst_n`` at mid-height; M4, 0.288 um
+east          306    four bands of 76 PCS and receive pins in the same
+                     order and at the same heights, with ``lclk`` and
+                     ``lrst_n``; M4, 0.288 um
+north         114    ``mclk``, ``mrst_n``, the register port and the test
+                     pins; M5, 0.96 um
+south         0
+============  =====  =====================================================
+
+Signals use M2 to M7, and the abstract obstructs M1 to M7 over the whole
+block. M8 and M9 carry only the supply straps, which are the block's power
+pins: ``VDD`` and ``VSS`` alternate, 1.6 um wide, each net every 21.6 um,
+east-west on M8 and north-south on M9. The top connects its grid to these
+straps.
+
+The IR-drop limit of 3% per rail is shared between the block and the top,
+since their drops add. With ideal supplies on its nine M9 straps of each
+net, the block's own static drop was 1.80% on ``VDD`` (12.6 mV) and 1.70% on
+``VSS`` in run r11, at TT with the workload's activity, so the top's grid
+must deliver the supply to the straps within 1.2% (8.4 mV). The drop is
+highest at ``u_port3/u_queue_c3``'s SRAM.
+
+Estimates
+---------
+
+The register file's abstract has one typical view. Every figure that
+depends on the SRAMs is therefore an estimate:
+
+- SRAM read and write timing at SS and FF (the typical view is read at every
+  corner, with its cell delays derated by 10% early and late),
+- hold into the SRAM pins,
+- power (81.0 mW of the 101.9 mW in run r11 are the SRAMs: the model's
+  5.25 mW each at the workload's activity plus the 1.5 mW per SRAM that the
+  specification assumes), and the IR drop that follows from it.
 
 Hand-off views
 --------------
