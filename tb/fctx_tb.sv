@@ -1469,6 +1469,9 @@ module fctx_tb;
     // windows longer than 256 events, closed with the BB_SC first or second in its word
     large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 12 : 10, 0);
     large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 11 : 12, 1);
+
+    // frame windows whose count carries into bit 8
+    frame_carry_case(port, port == 0 ? 9 : port == 1 ? 9 : port == 2 ? 10 : 12);
   endtask
 
   // mostly R_RDYs and frames, now and then a BB_SC in either half
@@ -1521,6 +1524,39 @@ module fctx_tb;
     peer_auto[port] = 1;
     write_register(port, REG_BB_SC_N, 3);
     write_register(port, REG_CREDIT_LIMIT, 8);
+    link_init(port);
+  endtask
+
+  // The windows above close on random BB_SCs every 200 events or so, so
+  // their frame counts rarely pass 255. Here 256 or more frames arrive with
+  // no BB_SCs between them, two to a line word, with the 256th in the first
+  // half of its word in one round and in the second half in the other.
+  task automatic frame_carry_case(int port, int bb_sc_n);
+    int frames;
+    write_register(port, REG_BB_SC_N, bb_sc_n);
+    peer_auto[port] = 0;
+    link_init(port);
+    for (int round = 0; round < 2; round++) begin
+      frames = 256 + 2 * random.range(0, 30);
+      if (round == 1)
+        inject(port, -1, RX_FRAME);
+      for (int count = round; count < frames; count++)
+        rx_push(port, RX_FRAME, 0, line_cycle + 1);
+      while (rx_stream[port].items.size() != 0)
+        wait_lclk(1);
+      wait_lclk(3);
+      if (model[port].frame_window < 256)
+        fail($sformatf("port %0d: frame count of the window is %0d, the case needs 256 or more", port,
+                       model[port].frame_window));
+      if (round == 0)
+        inject(port, RX_FRAME, RX_BB_SCS);
+      else
+        inject(port, RX_BB_SCS, -1);
+      drain_port(port, 20000);
+      check_recovery_registers(port);
+    end
+    peer_auto[port] = 1;
+    write_register(port, REG_BB_SC_N, 3);
     link_init(port);
   endtask
 
