@@ -34,6 +34,16 @@ modes = ["shift"]
 period_ns = 1.107
 uncertainty_ns = [0.008, 0.033]
 
+# EXTRA RUNS
+# design.json holds the twelve runs that the bench may list. The run of the
+# resets from a random start comes here, and sign-off runs it from zeros;
+# make bench-random runs it from random register values.
+[[extra_bench]]
+top = "fctx_tb"
+files = ["tb/fctx_ref_pkg.sv", "tb/fctx_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random_reset"]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"

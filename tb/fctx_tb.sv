@@ -120,6 +120,7 @@ module fctx_tb;
   // BENCH STATE
   string test_name;
   int seed;
+  int start_seed;
   Random random;
   PortModel model[PORTS];
   RegisterModel registers;
@@ -226,6 +227,7 @@ module fctx_tb;
     scan_en = 0;
     test_occ_en = 0;
     running = 0;
+    start_seed = 0;
     fabric_cycle = 0;
     line_cycle = 0;
     register_cycle = 0;
@@ -1150,6 +1152,29 @@ module fctx_tb;
       endcase
       #(random.range(0, 30) * 1ns);
     end
+    for (int port = 0; port < PORTS; port++)
+      wait_configured(port);
+  endtask
+
+  // Power-up reset of all three pins at their minimum lengths, counted from
+  // time 0, and a register write in the first mclk cycle after the last
+  // pin rises.
+  task automatic start_minimum_run();
+    fork
+      run_fclk();
+      run_lclk(random.below(1107));
+      run_mclk(random.below(10000));
+      run_tclk(random.below(10000));
+    join_none
+    wait_fclk(2);
+    running = 1;
+    #((64.0 - $realtime) * 1ns);
+    release_resets(1, 1, 0);
+    #36ns;
+    fork
+      release_resets(0, 0, 1);
+      first_cycle_accesses(0, REG_CUT_THRESHOLD + 8'(random.below(CLASSES)), random.range(24, 40));
+    join
     for (int port = 0; port < PORTS; port++)
       wait_configured(port);
   endtask
@@ -2330,6 +2355,104 @@ module fctx_tb;
     feeding = 0;
   endtask
 
+  // RESETS FROM A RANDOM START
+  // The run is meant to start from random register values (make
+  // bench-random), which only the power-up reset clears. Each pin then
+  // falls alone, and all three together, for its minimum length while
+  // every port carries traffic, with a register access, an R_RDY or a
+  // fabric word in the first cycle after the reset ends.
+  task automatic test_random_reset();
+    for (int port = 0; port < PORTS; port++)
+      write_register(port, REG_BB_SC_N, random.below(3));
+    bring_up();
+    start_feeding();
+    traffic_resumes("power-up reset");
+
+    // frst_n alone
+    frst_n = 0;
+    fabric_reset_asserted();
+    #64ns;
+    fork
+      begin
+        release_resets(1, 0, 0);
+        random_rrdy_now(random.below(PORTS));
+      end
+      first_cycle_accesses(random.below(PORTS), REG_FILL_THRESHOLD + 8'(random.below(CLASSES)), random.range(16, 128));
+    join
+    traffic_resumes("frst_n alone");
+
+    // lrst_n alone
+    lrst_n = 0;
+    line_reset_asserted();
+    #64ns;
+    fork
+      begin
+        release_resets(0, 1, 0);
+        random_rrdy_now(random.below(PORTS));
+      end
+      first_cycle_accesses(random.below(PORTS), REG_CREDIT_LIMIT, random.range(4, 12));
+    join
+    after_line_reset();
+    traffic_resumes("lrst_n alone");
+
+    // mrst_n alone
+    mrst_n = 0;
+    registers.reset_copies();
+    #100ns;
+    fork
+      release_resets(0, 0, 1);
+      begin
+        @(negedge mclk);
+        check_register(random.below(PORTS), REG_CUT_THRESHOLD + 8'(random.below(CLASSES)));
+      end
+    join
+    traffic_resumes("mrst_n alone");
+
+    // all three together, each for its own minimum length
+    frst_n = 0;
+    fabric_reset_asserted();
+    lrst_n = 0;
+    line_reset_asserted();
+    mrst_n = 0;
+    registers.reset_copies();
+    #64ns;
+    release_resets(1, 1, 0);
+    #36ns;
+    fork
+      release_resets(0, 0, 1);
+      first_cycle_accesses(random.below(PORTS), REG_CUT_THRESHOLD + 8'(random.below(CLASSES)), random.range(24, 40));
+    join
+    after_line_reset();
+    traffic_resumes("all three resets");
+    feeding = 0;
+  endtask
+
+  // Every port sends two more frames whole, then the traffic drains and
+  // every credit must come back to the fabric. Traffic starts again, so
+  // that the next reset falls amid frames.
+  task automatic traffic_resumes(string phase);
+    int whole[PORTS];
+    bit done;
+    for (int port = 0; port < PORTS; port++)
+      whole[port] = model[port].eof_count - model[port].aborted_count;
+    for (int waited = 0; waited < 400; waited++) begin
+      done = 1;
+      for (int port = 0; port < PORTS; port++)
+        if (model[port].eof_count - model[port].aborted_count < whole[port] + 2)
+          done = 0;
+      if (done)
+        break;
+      wait_lclk(16);
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (model[port].eof_count - model[port].aborted_count < whole[port] + 2)
+        fail($sformatf("port %0d: fewer than two frames sent whole after the %s", port, phase));
+    feeding = 0;
+    drain(40000);
+    start_feeding();
+    wait_lclk(random.range(200, 600));
+  endtask
+
   // MODEL COUNTEREXAMPLES
   // One case for each counterexample of the protocol models, in pairs on
   // the four ports.
@@ -2895,10 +3018,15 @@ module fctx_tb;
       trace_port = -1;
     random = new(longint'(seed) * 1000003 + longint'(test_name.len()));
     note($sformatf("test %s seed %0d", test_name, seed));
+    if ($value$plusargs("start_seed=%d", start_seed))
+      note($sformatf("design started from random values, seed %0d", start_seed));
     fork
       watchdog();
     join_none
-    start_run();
+    if (test_name == "random_reset")
+      start_minimum_run();
+    else
+      start_run();
     case (test_name)
       "workload": test_workload();
       "short_frames": test_short_frames();
@@ -2912,6 +3040,7 @@ module fctx_tb;
       "reset_register": test_reset_register();
       "model_cases": test_model_cases();
       "test_mode": test_tester_sequence();
+      "random_reset": test_random_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

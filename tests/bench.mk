@@ -1,6 +1,7 @@
 # TOP-LEVEL TESTBENCH
 # make bench builds the testbench with Verilator and runs every run listed
-# in design.json, the same runs that sign-off makes.
+# in design.json and every run of this bench under [[extra_bench]] in the
+# sign-off configuration, the same runs that sign-off makes.
 
 BENCH_BUILD := build/bench
 BENCH_JOBS ?= 4
@@ -8,6 +9,7 @@ BENCH_BINARY := $(BENCH_BUILD)/Vfctx_tb
 BENCH_SOURCES := tb/fctx_ref_pkg.sv tb/fctx_tb.sv
 BENCH_MODELS := models/fakeregfile_128x64.v
 BENCH_JSON ?= design.json
+BENCH_SIGNOFF_CONFIG ?= signoff/fctx.toml
 
 bench_json = $(shell python3 -c "import json; d = json.load(open('$(BENCH_JSON)')); print($(1))")
 BENCH_RTL := $(call bench_json,' '.join(d['files']))
@@ -30,7 +32,10 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS) $(OCC_CELLS) $(OC
 # A run passes when its last line of its own is BENCH PASS and it printed no
 # BENCH FAIL; the simulator's closing report is left out.
 bench: $(BENCH_BINARY)
-	@python3 -c 'import json; [print(args) for args in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]]' \
+	@python3 -c 'import json, tomllib; bench = json.load(open("$(BENCH_JSON)"))["bench"]; \
+	  extra = tomllib.load(open("$(BENCH_SIGNOFF_CONFIG)", "rb")).get("extra_bench", []); \
+	  [print(args) for args in bench["plusargs"]]; \
+	  [print(args) for entry in extra if entry["top"] == bench["top"] for args in entry["plusargs"]]' \
 	  > $(BENCH_BUILD)/runs.txt
 	@test -s $(BENCH_BUILD)/runs.txt || { echo "bench: no runs listed in $(BENCH_JSON)"; exit 1; }
 	@status=0; passed=0; failed=0; total_start=$$(date +%s%N); \
@@ -54,3 +59,4 @@ bench: $(BENCH_BINARY)
 	echo "bench: $$((($$(date +%s%N) - total_start) / 1000000)) ms in all"; \
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status
+
