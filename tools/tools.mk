@@ -93,3 +93,10 @@ SIM_SEED ?= 1
 sim_command = $(SIM_EXE) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps \
   --seed $(SIM_SEED) --top $(1) $(2) > $(3) 2>&1
 netlist_sim_command = $(call sim_command,$(1),-nospecify $(2),$(3))
+
+# The same with every register and memory of one module's instances started
+# from values drawn from a seed, in two states, and the rest in four. The
+# caller gives the top module, that module, the seed, the sources and the log.
+random_start_sim_command = $(call sim_command,$(1),--two-state=random:$(3) --two-state-module $(2) $(4),$(5))
+# what the simulator prints for a failed immediate assertion
+SIM_ASSERTION_FAILED := ProcAssertFail
