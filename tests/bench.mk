@@ -14,6 +14,7 @@ BENCH_SIGNOFF_CONFIG ?= signoff/fctx.toml
 bench_json = $(shell python3 -c "import json; d = json.load(open('$(BENCH_JSON)')); print($(1))")
 BENCH_RTL := $(call bench_json,' '.join(d['files']))
 BENCH_PERIOD := $(call bench_json,d['clocks'][0]['period_ns'])
+BENCH_DESIGN_TOP := $(call bench_json,d['top'])
 
 # Kit cells of the clock controllers, with their SLVT names
 ifndef OCC_CELLS
@@ -60,3 +61,46 @@ bench: $(BENCH_BINARY)
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status
 
+# RESETS FROM A RANDOM START
+# Sign-off runs random_reset from zeros. make bench-random runs it in the
+# simulator with every register and memory of the design started from values
+# drawn from each seed, and the seed printed. A seed passes on BENCH PASS
+# with no BENCH FAIL and a clean exit, so an assertion of the RTL that fires
+# fails it.
+BENCH_RANDOM_DIR := build/bench-random
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_RANDOM_ARGS = +test=random_reset +period_ns=$(BENCH_PERIOD)
+
+# $(1) is the run folder and $(2) the RTL files
+define bench_random_run
+	@test -n "$(2)" || { echo "$@: no RTL files: $(BENCH_JSON) is missing or lists none"; exit 1; }
+	@mkdir -p $(1)
+	@status=0; passed=0; \
+	for seed in $(BENCH_RANDOM_SEEDS); do \
+	  log=$(1)/seed$$seed.log; \
+	  start=$$(date +%s%N); \
+	  $(call random_start_sim_command,fctx_tb,$(BENCH_DESIGN_TOP),$$seed,$(OCC_CELLS) $(BENCH_MODELS) $(2) $(BENCH_SOURCES) \
+	    $(BENCH_RANDOM_ARGS) +start_seed=$$seed,$$log); \
+	  code=$$?; \
+	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	  last=$$(grep '^BENCH \|^bench: ' $$log | tail -1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); \
+	    printf 'random start seed %-4s PASS %6d ms\n' "$$seed" "$$milliseconds"; \
+	  else \
+	    status=1; \
+	    printf 'random start seed %-4s FAIL %6d ms  see %s\n' "$$seed" "$$milliseconds" "$$log"; \
+	    grep -m 3 'BENCH FAIL' $$log | sed 's/^/    /'; \
+	    grep '$(SIM_ASSERTION_FAILED)' $$log | sort | uniq -c | sed 's/^ */    /'; \
+	  fi; \
+	done; \
+	echo "$@: $$passed of $(words $(BENCH_RANDOM_SEEDS)) seeds passed"; \
+	echo $$status > $(1)/status
+endef
+
+bench-random: $(OCC_CELLS)
+	@rm -rf $(BENCH_RANDOM_DIR)
+	$(call bench_random_run,$(BENCH_RANDOM_DIR),$(BENCH_RTL))
+	@test "$$(cat $(BENCH_RANDOM_DIR)/status)" -eq 0
+
+.PHONY: bench-random
