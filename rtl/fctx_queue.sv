@@ -280,8 +280,15 @@ module fctx_queue #(
 
   assign fab_credit = credit_q;
 
+  // The reset synchronizer's flops start in any state, so the checks wait
+  // until the synchronized reset has been seen low. The flag drives no logic.
+  bit fabric_reset_seen = 1'b0;
+
   always_ff @(posedge fclk) begin
-    if (fabric_reset_n) begin
+    if (!fabric_reset_n) begin
+      fabric_reset_seen <= 1'b1;
+    end
+    if (fabric_reset_n && fabric_reset_seen) begin
       assert ({1'b0, owed_q} + (OWED_WIDTH + 1)'(frames_queued) <= (OWED_WIDTH + 1)'(BOUNDARY_DEPTH));
       assert (!(keep && ring_fill == 8'd128));
     end
@@ -500,8 +507,13 @@ module fctx_queue #(
   assign line_eof_code = head_eof_cdc_q;
   assign line_flush = flush;
 
+  bit line_reset_seen = 1'b0;
+
   always_ff @(posedge lclk) begin
-    if (line_reset_n) begin
+    if (!line_reset_n) begin
+      line_reset_seen <= 1'b1;
+    end
+    if (line_reset_n && line_reset_seen) begin
       assert (!(line_pop && !line_valid));
       assert (!(buffer_load && load_index == 2'(AHEAD_DEPTH - 1)));
     end
