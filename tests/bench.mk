@@ -104,3 +104,27 @@ bench-random: $(OCC_CELLS)
 	@test "$$(cat $(BENCH_RANDOM_DIR)/status)" -eq 0
 
 .PHONY: bench-random
+
+# The queue's assertions lose their wait for the reset in a copy of the RTL,
+# so seed 1, whose start state fires them, must fail on an assertion in
+# fctx_queue.
+BENCH_RANDOM_BAD_DIR := build/bench-random-bad
+BENCH_RANDOM_BAD_FILE := rtl/fctx_queue.sv
+BENCH_RANDOM_BAD_PATCH := tests/cases/bench-random/queue_unqualified.patch
+BENCH_RANDOM_BAD_COPY := $(BENCH_RANDOM_BAD_DIR)/$(notdir $(BENCH_RANDOM_BAD_FILE))
+
+bench-random-bad: BENCH_RANDOM_SEEDS = 1
+bench-random-bad: $(OCC_CELLS)
+	@rm -rf $(BENCH_RANDOM_BAD_DIR)
+	@mkdir -p $(BENCH_RANDOM_BAD_DIR)
+	@patch -s -o - $(BENCH_RANDOM_BAD_FILE) $(BENCH_RANDOM_BAD_PATCH) > $(BENCH_RANDOM_BAD_COPY) || \
+	  { echo "$@: $(BENCH_RANDOM_BAD_PATCH) no longer applies"; exit 1; }
+	$(call bench_random_run,$(BENCH_RANDOM_BAD_DIR),$(patsubst $(BENCH_RANDOM_BAD_FILE),$(BENCH_RANDOM_BAD_COPY),$(BENCH_RTL)))
+	@if [ "$$(cat $(BENCH_RANDOM_BAD_DIR)/status)" -ne 0 ] && \
+	    grep -q '$(notdir $(BENCH_RANDOM_BAD_FILE)).*$(SIM_ASSERTION_FAILED)' $(BENCH_RANDOM_BAD_DIR)/seed1.log; then \
+	  echo "$@: the queue's assertions fired before the reset, as they must"; \
+	else \
+	  echo "$@: the queue's assertions did not fire from a random start"; exit 1; \
+	fi
+
+.PHONY: bench-random-bad
