@@ -194,6 +194,10 @@ module fctx_tb;
   // figures
   int figure_rrdy_to_sof;
 
+  // counter preload
+  event preload_request;
+  bit counters_preloaded;
+
   // test mode
   bit fclk_run;
   bit lclk_run;
@@ -238,6 +242,7 @@ module fctx_tb;
     write_data_returned = 0;
     feeding = 0;
     figure_rrdy_to_sof = 0;
+    counters_preloaded = 0;
     fclk_run = 1;
     lclk_run = 1;
     mclk_run = 1;
@@ -2453,6 +2458,29 @@ module fctx_tb;
     wait_lclk(random.range(200, 600));
   endtask
 
+  // COUNTER CARRIES
+  // A frame counter reaches bit 20 only after 2^20 frames, which no run can
+  // send, and the sign-off bench may not reach inside the design. make
+  // bench-counters binds a preload into the bench that sets every frame and
+  // word counter near a carry, in the design and in the model, on
+  // preload_request. The run is not listed in design.json.
+  task automatic test_counter_carry();
+    bring_up();
+    wait_lclk(20);
+    -> preload_request;
+    wait_lclk(4);
+    if (!counters_preloaded) begin
+      fail("counter_carry: the counters were not preloaded, the run needs make bench-counters");
+      return;
+    end
+    for (int port = 0; port < PORTS; port++)
+      for (int round = 0; round < 4; round++)
+        for (int index = 0; index < CLASSES; index++)
+          send(make_frame(port, index, random.range(3, 8)));
+    drain(20000);
+    check_all_registers();
+  endtask
+
   // MODEL COUNTEREXAMPLES
   // One case for each counterexample of the protocol models, in pairs on
   // the four ports.
@@ -3041,6 +3069,7 @@ module fctx_tb;
       "model_cases": test_model_cases();
       "test_mode": test_tester_sequence();
       "random_reset": test_random_reset();
+      "counter_carry": test_counter_carry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -128,3 +128,53 @@ bench-random-bad: $(OCC_CELLS)
 	fi
 
 .PHONY: bench-random-bad
+
+# COUNTER CARRIES
+# make bench-counters runs counter_carry in the simulator with a preload bound
+# into the bench, which sets every frame and word counter near a carry: bit
+# 20 of the frame counts, which traffic reaches only after 2^20 frames, and
+# the wrap of all 32 bits. The preload reaches inside the design, which the
+# sign-off bench may not, so the run stays out of design.json.
+BENCH_COUNTERS_DIR := build/bench-counters
+BENCH_COUNTERS_BAD_DIR := build/bench-counters-bad
+BENCH_COUNTERS_PRELOAD := tests/counters/fctx_counter_preload.sv
+BENCH_COUNTERS_ARGS = +test=counter_carry +period_ns=$(BENCH_PERIOD)
+BENCH_COUNTERS_BAD_FILE := rtl/fctx_counters.sv
+BENCH_COUNTERS_BAD_PATCH := tests/cases/bench-counters/frames_bit20_stuck.patch
+BENCH_COUNTERS_BAD_COPY := $(BENCH_COUNTERS_BAD_DIR)/$(notdir $(BENCH_COUNTERS_BAD_FILE))
+
+# $(1) is the run folder and $(2) the RTL files
+define bench_counters_run
+	@test -n "$(2)" || { echo "$@: no RTL files: $(BENCH_JSON) is missing or lists none"; exit 1; }
+	@mkdir -p $(1)
+	@$(call sim_command,fctx_tb,$(OCC_CELLS) $(BENCH_MODELS) $(2) $(BENCH_SOURCES) $(BENCH_COUNTERS_PRELOAD) \
+	  $(BENCH_COUNTERS_ARGS),$(1)/sim.log); \
+	  echo $$? > $(1)/status; \
+	  echo "$@: simulation exit $$(cat $(1)/status)"; \
+	  grep -m 6 'BENCH FAIL' $(1)/sim.log; \
+	  grep '^BENCH \|^bench: ' $(1)/sim.log | tail -1
+endef
+
+bench-counters: $(OCC_CELLS)
+	@rm -rf $(BENCH_COUNTERS_DIR)
+	$(call bench_counters_run,$(BENCH_COUNTERS_DIR),$(BENCH_RTL))
+	@test "$$(cat $(BENCH_COUNTERS_DIR)/status)" -eq 0 && \
+	  test "$$(grep '^BENCH \|^bench: ' $(BENCH_COUNTERS_DIR)/sim.log | tail -1)" = "BENCH PASS" && \
+	  ! grep -q 'BENCH FAIL' $(BENCH_COUNTERS_DIR)/sim.log
+
+# Bit 20 of every frame counter is cleared at each update in a copy of the
+# RTL, so the counts read after the carry must be found wrong.
+bench-counters-bad: $(OCC_CELLS)
+	@rm -rf $(BENCH_COUNTERS_BAD_DIR)
+	@mkdir -p $(BENCH_COUNTERS_BAD_DIR)
+	@patch -s -o - $(BENCH_COUNTERS_BAD_FILE) $(BENCH_COUNTERS_BAD_PATCH) > $(BENCH_COUNTERS_BAD_COPY) || \
+	  { echo "$@: $(BENCH_COUNTERS_BAD_PATCH) no longer applies"; exit 1; }
+	$(call bench_counters_run,$(BENCH_COUNTERS_BAD_DIR),$(patsubst $(BENCH_COUNTERS_BAD_FILE),$(BENCH_COUNTERS_BAD_COPY),$(BENCH_RTL)))
+	@if [ "$$(cat $(BENCH_COUNTERS_BAD_DIR)/status)" -ne 0 ] && \
+	    grep -q 'BENCH FAIL port [0-3] register 1[024] reads' $(BENCH_COUNTERS_BAD_DIR)/sim.log; then \
+	  echo "$@: the frame counts past bit 20 were found wrong, as they must be"; \
+	else \
+	  echo "$@: the frame counts past bit 20 were not found wrong"; exit 1; \
+	fi
+
+.PHONY: bench-counters bench-counters-bad
