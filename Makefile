@@ -290,9 +290,10 @@ doc-picture: $(LAYOUT_PICTURE_DEF)
 .PHONY: doc-picture
 
 # WHOLE SIGN-OFF
-# The sign-off command on the final layout, then the project's own checks on
-# the same layout. Every part runs, and the target fails if any of them fails.
-FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan
+# The sign-off command on the final layout, then the project's own checks:
+# those on the same layout and the testbench runs that sign-off can't make.
+# Every part runs, and the target fails if any of them fails.
+FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan bench-random bench-counters
 
 signoff: final
 	@status=0; \
