@@ -36,8 +36,8 @@ uncertainty_ns = [0.008, 0.033]
 
 # EXTRA RUNS
 # design.json holds the twelve runs that the bench may list. The run of the
-# resets from a random start comes here, and sign-off runs it from zeros;
-# make bench-random runs it from random register values.
+# resets from a random start comes here, and sign-off runs it from a start
+# of its own choosing; make bench-random runs it from random register values.
 [[extra_bench]]
 top = "fctx_tb"
 files = ["tb/fctx_ref_pkg.sv", "tb/fctx_tb.sv"]

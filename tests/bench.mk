@@ -62,11 +62,11 @@ bench: $(BENCH_BINARY)
 	exit $$status
 
 # RESETS FROM A RANDOM START
-# Sign-off runs random_reset from zeros. make bench-random runs it in the
-# simulator with every register and memory of the design started from values
-# drawn from each seed, and the seed printed. A seed passes on BENCH PASS
-# with no BENCH FAIL and a clean exit, so an assertion of the RTL that fires
-# fails it.
+# Sign-off runs random_reset without a random start. make bench-random runs
+# it in the simulator with every register and memory of the design started
+# from values drawn from each seed, and the seed printed. A seed passes on
+# BENCH PASS with no BENCH FAIL and a clean exit, so an assertion of the RTL
+# that fires fails it.
 BENCH_RANDOM_DIR := build/bench-random
 BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
 BENCH_RANDOM_ARGS = +test=random_reset +period_ns=$(BENCH_PERIOD)
