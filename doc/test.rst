@@ -260,3 +260,80 @@ passes only if each one fails the simulation:
    * - ``tclk_high_switch``: ``scan_en`` rises once while tclk is high
      - testbench plusarg
      - a tclk pulse of 2,500 ps at ``clk_out``, expected 5,000 ps
+
+Testbench runs beside sign-off
+------------------------------
+
+Two runs of the top-level testbench need what sign-off's build of the bench
+can't give, so each has a make target of its own. Both run in the simulator
+with the bench's own sources and are part of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - target
+     - start
+     - checks
+   * - ``random_reset``
+     - ``make bench-random``
+     - every register and memory of ``fctx_top`` random, seeds 1 to 8
+     - power-up reset of all three pins at their minimum lengths, then
+       ``frst_n`` alone, ``lrst_n`` alone, ``mrst_n`` alone and all three
+       together, each at minimum length amid traffic; a register access in
+       the first mclk cycle after each reset, and an R_RDY in the first line
+       cycle after ``frst_n`` and ``lrst_n``; two frames sent whole on every
+       port after each reset, and every credit back once the traffic drains
+   * - ``counter_carry``
+     - ``make bench-counters``
+     - zeros, then every frame counter just below its carry into bit 20 or
+       its wrap and every word counter just below its wrap
+     - ``FRAMES`` and ``WORDS`` of every class and port read against the
+       model after a few frames of each class
+
+Sign-off runs ``random_reset`` too, as an extra run of the bench in its
+coverage and mutants checks, but not from a random start. ``counter_carry``
+is not listed in ``design.json``: its preload
+(``tests/counters/fctx_counter_preload.sv``) sets the counters inside the
+design, which the sign-off bench may not reach.
+
+The run of ``make bench-random`` at commit 6ceae6f gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - result
+     - assertions that fired
+   * - 1, 2, 3, 5, 8
+     - pass
+     -
+   * - 4, 7
+     - fail
+     - ``fctx_prim`` ``!(bbscs_due_q && bbscr_due_q)``, 3 each
+   * - 6
+     - fail
+     - ``fctx_ingress`` skid entry, 1
+
+Every failure comes in the first two clocks, before the reset synchronizer
+passes the pin's reset, when the synchronized reset of the domain is a random
+1. The queue's assertions had the same fault (seeds 1, 4, 6 and 7 before the
+fix) and now wait until that reset has been seen low. Those of ``fctx_prim``,
+``fctx_ingress`` and ``fctx_encoder`` still want the same change. The bench's
+own checks passed on every seed.
+
+Each target has a ``-bad`` case that must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - planted as
+     - first failure seen
+   * - ``bench-random-bad``: the queue's assertions without their wait
+     - patch to a copy of ``fctx_queue``, seed 1
+     - 15 failures of the fabric side's check in the first fclk cycle
+   * - ``bench-counters-bad``: bit 20 of every frame counter cleared at each
+       update
+     - patch to a copy of ``fctx_counters``
+     - port 0 ``FRAMES`` of class F reads 0x00000002, expected 0x00100002
