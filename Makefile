@@ -299,10 +299,11 @@ doc-picture:
 .PHONY: doc-picture
 
 # WHOLE SIGN-OFF
-# The sign-off command on the final layout, then the project's own checks on
-# the same layout. Every part runs, and the target fails if any of them fails.
+# The sign-off command on the final layout, then the project's own checks:
+# those on the same layout and the testbench runs that sign-off can't make.
+# Every part runs, and the target fails if any of them fails.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures.
-FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan views-check
+FINAL_CHECKS := occ-sim scan-sim xprop-sim clock-check check-floorplan views-check bench-random bench-counters
 SIGNOFF_ARGS ?=
 
 signoff: final views

@@ -120,6 +120,7 @@ module fctx_tb;
   // BENCH STATE
   string test_name;
   int seed;
+  int start_seed;
   Random random;
   PortModel model[PORTS];
   RegisterModel registers;
@@ -193,6 +194,10 @@ module fctx_tb;
   // figures
   int figure_rrdy_to_sof;
 
+  // counter preload
+  event preload_request;
+  bit counters_preloaded;
+
   // test mode
   bit fclk_run;
   bit lclk_run;
@@ -226,6 +231,7 @@ module fctx_tb;
     scan_en = 0;
     test_occ_en = 0;
     running = 0;
+    start_seed = 0;
     fabric_cycle = 0;
     line_cycle = 0;
     register_cycle = 0;
@@ -236,6 +242,7 @@ module fctx_tb;
     write_data_returned = 0;
     feeding = 0;
     figure_rrdy_to_sof = 0;
+    counters_preloaded = 0;
     fclk_run = 1;
     lclk_run = 1;
     mclk_run = 1;
@@ -1154,6 +1161,29 @@ module fctx_tb;
       wait_configured(port);
   endtask
 
+  // Power-up reset of all three pins at their minimum lengths, counted from
+  // time 0, and a register write in the first mclk cycle after the last
+  // pin rises.
+  task automatic start_minimum_run();
+    fork
+      run_fclk();
+      run_lclk(random.below(1107));
+      run_mclk(random.below(10000));
+      run_tclk(random.below(10000));
+    join_none
+    wait_fclk(2);
+    running = 1;
+    #((64.0 - $realtime) * 1ns);
+    release_resets(1, 1, 0);
+    #36ns;
+    fork
+      release_resets(0, 0, 1);
+      first_cycle_accesses(0, REG_CUT_THRESHOLD + 8'(random.below(CLASSES)), random.range(24, 40));
+    join
+    for (int port = 0; port < PORTS; port++)
+      wait_configured(port);
+  endtask
+
   task automatic bring_up();
     for (int port = 0; port < PORTS; port++)
       link_init(port);
@@ -1469,6 +1499,9 @@ module fctx_tb;
     // windows longer than 256 events, closed with the BB_SC first or second in its word
     large_window_case(port, port == 0 ? 9 : port == 1 ? 11 : port == 2 ? 12 : 10, 0);
     large_window_case(port, port == 0 ? 10 : port == 1 ? 9 : port == 2 ? 11 : 12, 1);
+
+    // frame windows whose count carries into bit 8
+    frame_carry_case(port, port == 0 ? 9 : port == 1 ? 9 : port == 2 ? 10 : 12);
   endtask
 
   // mostly R_RDYs and frames, now and then a BB_SC in either half
@@ -1521,6 +1554,39 @@ module fctx_tb;
     peer_auto[port] = 1;
     write_register(port, REG_BB_SC_N, 3);
     write_register(port, REG_CREDIT_LIMIT, 8);
+    link_init(port);
+  endtask
+
+  // The windows above close on random BB_SCs every 200 events or so, so
+  // their frame counts rarely pass 255. Here 256 or more frames arrive with
+  // no BB_SCs between them, two to a line word, with the 256th in the first
+  // half of its word in one round and in the second half in the other.
+  task automatic frame_carry_case(int port, int bb_sc_n);
+    int frames;
+    write_register(port, REG_BB_SC_N, bb_sc_n);
+    peer_auto[port] = 0;
+    link_init(port);
+    for (int round = 0; round < 2; round++) begin
+      frames = 256 + 2 * random.range(0, 30);
+      if (round == 1)
+        inject(port, -1, RX_FRAME);
+      for (int count = round; count < frames; count++)
+        rx_push(port, RX_FRAME, 0, line_cycle + 1);
+      while (rx_stream[port].items.size() != 0)
+        wait_lclk(1);
+      wait_lclk(3);
+      if (model[port].frame_window < 256)
+        fail($sformatf("port %0d: frame count of the window is %0d, the case needs 256 or more", port,
+                       model[port].frame_window));
+      if (round == 0)
+        inject(port, RX_FRAME, RX_BB_SCS);
+      else
+        inject(port, RX_BB_SCS, -1);
+      drain_port(port, 20000);
+      check_recovery_registers(port);
+    end
+    peer_auto[port] = 1;
+    write_register(port, REG_BB_SC_N, 3);
     link_init(port);
   endtask
 
@@ -2294,6 +2360,127 @@ module fctx_tb;
     feeding = 0;
   endtask
 
+  // RESETS FROM A RANDOM START
+  // The run is meant to start from random register values (make
+  // bench-random), which only the power-up reset clears. Each pin then
+  // falls alone, and all three together, for its minimum length while
+  // every port carries traffic, with a register access, an R_RDY or a
+  // fabric word in the first cycle after the reset ends.
+  task automatic test_random_reset();
+    for (int port = 0; port < PORTS; port++)
+      write_register(port, REG_BB_SC_N, random.below(3));
+    bring_up();
+    start_feeding();
+    traffic_resumes("power-up reset");
+
+    // frst_n alone
+    frst_n = 0;
+    fabric_reset_asserted();
+    #64ns;
+    fork
+      begin
+        release_resets(1, 0, 0);
+        random_rrdy_now(random.below(PORTS));
+      end
+      first_cycle_accesses(random.below(PORTS), REG_FILL_THRESHOLD + 8'(random.below(CLASSES)), random.range(16, 128));
+    join
+    traffic_resumes("frst_n alone");
+
+    // lrst_n alone
+    lrst_n = 0;
+    line_reset_asserted();
+    #64ns;
+    fork
+      begin
+        release_resets(0, 1, 0);
+        random_rrdy_now(random.below(PORTS));
+      end
+      first_cycle_accesses(random.below(PORTS), REG_CREDIT_LIMIT, random.range(4, 12));
+    join
+    after_line_reset();
+    traffic_resumes("lrst_n alone");
+
+    // mrst_n alone
+    mrst_n = 0;
+    registers.reset_copies();
+    #100ns;
+    fork
+      release_resets(0, 0, 1);
+      begin
+        @(negedge mclk);
+        check_register(random.below(PORTS), REG_CUT_THRESHOLD + 8'(random.below(CLASSES)));
+      end
+    join
+    traffic_resumes("mrst_n alone");
+
+    // all three together, each for its own minimum length
+    frst_n = 0;
+    fabric_reset_asserted();
+    lrst_n = 0;
+    line_reset_asserted();
+    mrst_n = 0;
+    registers.reset_copies();
+    #64ns;
+    release_resets(1, 1, 0);
+    #36ns;
+    fork
+      release_resets(0, 0, 1);
+      first_cycle_accesses(random.below(PORTS), REG_CUT_THRESHOLD + 8'(random.below(CLASSES)), random.range(24, 40));
+    join
+    after_line_reset();
+    traffic_resumes("all three resets");
+    feeding = 0;
+  endtask
+
+  // Every port sends two more frames whole, then the traffic drains and
+  // every credit must come back to the fabric. Traffic starts again, so
+  // that the next reset falls amid frames.
+  task automatic traffic_resumes(string phase);
+    int whole[PORTS];
+    bit done;
+    for (int port = 0; port < PORTS; port++)
+      whole[port] = model[port].eof_count - model[port].aborted_count;
+    for (int waited = 0; waited < 400; waited++) begin
+      done = 1;
+      for (int port = 0; port < PORTS; port++)
+        if (model[port].eof_count - model[port].aborted_count < whole[port] + 2)
+          done = 0;
+      if (done)
+        break;
+      wait_lclk(16);
+    end
+    for (int port = 0; port < PORTS; port++)
+      if (model[port].eof_count - model[port].aborted_count < whole[port] + 2)
+        fail($sformatf("port %0d: fewer than two frames sent whole after the %s", port, phase));
+    feeding = 0;
+    drain(40000);
+    start_feeding();
+    wait_lclk(random.range(200, 600));
+  endtask
+
+  // COUNTER CARRIES
+  // A frame counter reaches bit 20 only after 2^20 frames, which no run can
+  // send, and the sign-off bench may not reach inside the design. make
+  // bench-counters binds a preload into the bench that sets every frame and
+  // word counter near a carry, in the design and in the model, on
+  // preload_request. The run is not listed in design.json.
+  task automatic test_counter_carry();
+    bring_up();
+    wait_lclk(20);
+    -> preload_request;
+    wait_lclk(4);
+    if (!counters_preloaded) begin
+      fail("counter_carry: the counters were not preloaded, the run needs make bench-counters");
+      return;
+    end
+    for (int port = 0; port < PORTS; port++)
+      for (int round = 0; round < 4; round++)
+        for (int index = 0; index < CLASSES; index++)
+          send(make_frame(port, index, random.range(3, 8)));
+    drain(20000);
+    check_all_registers();
+  endtask
+
   // MODEL COUNTEREXAMPLES
   // One case for each counterexample of the protocol models, in pairs on
   // the four ports.
@@ -2859,10 +3046,15 @@ module fctx_tb;
       trace_port = -1;
     random = new(longint'(seed) * 1000003 + longint'(test_name.len()));
     note($sformatf("test %s seed %0d", test_name, seed));
+    if ($value$plusargs("start_seed=%d", start_seed))
+      note($sformatf("design started from random values, seed %0d", start_seed));
     fork
       watchdog();
     join_none
-    start_run();
+    if (test_name == "random_reset")
+      start_minimum_run();
+    else
+      start_run();
     case (test_name)
       "workload": test_workload();
       "short_frames": test_short_frames();
@@ -2876,6 +3068,8 @@ module fctx_tb;
       "reset_register": test_reset_register();
       "model_cases": test_model_cases();
       "test_mode": test_tester_sequence();
+      "random_reset": test_random_reset();
+      "counter_carry": test_counter_carry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -82,7 +82,7 @@ occ-sim: $(OCC_SOURCES) $(OCC_TB) $(OCC_CELLS)
 	  if [ $$seed = $(firstword $(OCC_SEEDS)) ]; then \
 	    $(call sim_command,fctx_occ_tb,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log,$$seed); \
 	  else \
-	    $(call random_start_sim_command,fctx_occ_tb,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log,$$seed,fctx_occ); \
+	    $(call random_start_sim_command,fctx_occ_tb,fctx_occ,$$seed,$(OCC_CELLS) $(OCC_SOURCES) $(OCC_TB) $(OCC_PLUSARGS),$$log); \
 	  fi; \
 	  code=$$?; \
 	  missing=""; \
