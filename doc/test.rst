@@ -361,9 +361,11 @@ The run of ``make bench-random`` at commit 6ceae6f gave:
 Every failure comes in the first two clocks, before the reset synchronizer
 passes the pin's reset, when the synchronized reset of the domain is a random
 1. The queue's assertions had the same fault (seeds 1, 4, 6 and 7 before the
-fix) and now wait until that reset has been seen low. Those of ``fctx_prim``,
-``fctx_ingress`` and ``fctx_encoder`` still want the same change. The bench's
-own checks passed on every seed.
+fix) and now wait until that reset has been seen low. The bench's own checks
+passed on every seed. The assertions of ``fctx_prim``, ``fctx_ingress`` and
+``fctx_encoder`` were then given the same wait, and ``make bench-random``
+passed on all eight seeds; the synthesized netlist stayed the same, byte for
+byte.
 
 Each target has a ``-bad`` case that must fail:
 

@@ -197,8 +197,15 @@ module fctx_encoder (
     end
   end
 
+  // The reset synchronizer's flops start in any state, so the checks wait
+  // until the synchronized reset has been seen low. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!((|grant) && !ready));
       assert (!(|(line_pop & ~line_valid)));
     end

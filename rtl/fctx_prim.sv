@@ -265,8 +265,15 @@ module fctx_prim (
     end
   end
 
+  // The reset synchronizer's flops start in any state, so the checks wait
+  // until the synchronized reset has been seen low. The flag drives no logic.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_n && reset_seen) begin
       assert (!(bbscs_due_q && bbscr_due_q));
       assert (!(advance && owed_q < {14'd0, rrdy_sends}));
     end
