@@ -364,7 +364,7 @@ passes the pin's reset, when the synchronized reset of the domain is a random
 fix) and now wait until that reset has been seen low. The bench's own checks
 passed on every seed. The assertions of ``fctx_prim``, ``fctx_ingress`` and
 ``fctx_encoder`` were then given the same wait, and ``make bench-random``
-passed on all eight seeds; the synthesized netlist stayed the same, byte for
+passed on all eight seeds at commit 592d3e6; the synthesized netlist stayed the same, byte for
 byte.
 
 Each target has a ``-bad`` case that must fail:
