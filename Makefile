@@ -10,6 +10,7 @@ KEEP_MODULES := fctx_port
 LAYOUT_THREADS := 8
 
 include tools/tools.mk
+include tools/views.mk
 
 .PHONY: all synth floorplan place check-floorplan check-floorplan-bad FORCE
 all: place

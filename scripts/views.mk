@@ -100,8 +100,9 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_GDS) $(VIEW_SPEFS) $(VIEW_SEQ_LIBS) $(FCTX_SD
 # cells. The clock tree path groups are then taken out, because the timer
 # adds them to check and clock-to-output arcs that already hold the latency.
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_GDS) $(VIEWS_DIR)/$(TOP)_%.spef $(call view_sdc,$(VIEWS_MODEL_MODE)) $(VIEW_SEQ_LIBS) \
-    scripts/views_liberty.tcl scripts/model_clock_paths.py
+    scripts/views_liberty.tcl scripts/model_clock_paths.py $(VIEWS_LIBERTY_TOOL_TCL)
 	@$(view_time); FCTX_LIBS='$(call view_libs,$*)' FCTX_ODB=$(FINAL_ODB) FCTX_SPEF=$(call view_spef,$*) \
+	  $(if $(VIEWS_LIBERTY_TOOL_TCL),FCTX_TOOL_VIEWS_LIBERTY_TCL=$(VIEWS_LIBERTY_TOOL_TCL)) \
 	  FCTX_MODE_SDC=$(call view_sdc,$(VIEWS_MODEL_MODE)) FCTX_LIBRARY=$(TOP)_$* FCTX_CELL=$(TOP) FCTX_LIBERTY=$@.written \
 	  $(call views_layout_command,scripts/views_liberty.tcl) $(call run_logged,$@,$(VIEWS_DIR)/liberty_$*.log); \
 	  grep '^views_liberty:' $(VIEWS_DIR)/liberty_$*.log; \
