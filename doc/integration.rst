@@ -94,7 +94,8 @@ changed. ``make signoff`` builds them too. None of them is committed.
      - the layout tool
    * - timing model
      - ``fctx_top_SS.lib``, ``fctx_top_TT.lib``, ``fctx_top_FF.lib``
-     - the layout tool, one session a corner
+     - the layout tool, one session a corner, each gate input timed on its
+       own
 
 The corners are the kit's SS, TT and FF libraries in all three threshold
 flavours, with the register file's one typical view. The platform's
@@ -117,7 +118,9 @@ obstructed over the whole block, and VDD and VSS as pins on their M8 and M9
 straps. M8 and M9 carry no obstruction.
 
 The timing model covers functional mode only. It is written from
-``fctx_top_func.sdc`` without the driving cells, and holds:
+``fctx_top_func.sdc`` without the driving cells, with every gate input timed
+on its own from the cell tables, as sign-off's timer does, also where one net
+drives two inputs of a gate. It holds:
 
 - setup and hold of every budgeted input against ``fclk``, ``lclk`` or
   ``mclk``, by clock and data slew, with the block's 5% derates included
@@ -149,7 +152,7 @@ rejects its copy for every planted fault.
 
    * - target
      - what is held
-     - result (``make views-check``, commit 0e0b7c9)
+     - result (``make views-check``, commit 1e9cfbd)
    * - ``views-check-lef``
      - die size, every RTL port on its edge with its direction, M1 to M7
        obstructed, supply pins on M8 and M9 only
@@ -169,12 +172,61 @@ rejects its copy for every planted fault.
      - every port with the LEF's direction, and setup, hold and clock to
        output of the 685 budgeted ports within 2 ps or 1% of OpenSTA's timing
        of the netlist with that corner's SPEF
-     - fail: 5, 2 and 2 figures at ``pcsN_ready`` are up to 13.0 ps
-       (SS), 4.5 ps (TT) and 3.2 ps (FF) pessimistic, and the other 1,322
-       figures of each corner agree within 1.6, 0.8 and 0.5 ps
+     - pass: the 1,330 figures of each corner agree within 1.6 ps (SS),
+       0.8 ps (TT) and 0.5 ps (FF)
 
-The model repeats the layout tool's own timing of the block to 0.01 ps. The
-gap at ``pcsN_ready`` is between that tool and OpenSTA: on the path from
-``pcs1_ready`` at SS one OA33x2 gate (``u_port1/u_prim/_1281_``) takes
-100.1 ps in the layout tool and 87.4 ps in OpenSTA at the same slew and
-load.
+At commit 0e0b7c9 the Liberty check failed at the ``pcsN_ready`` inputs,
+where the models were up to 13.0 ps (SS), 4.5 ps (TT) and 3.2 ps (FF) more
+pessimistic than OpenSTA. On the path from ``pcs1_ready`` at SS the OA33x2
+``u_port1/u_prim/_1281_`` has A2 and A3 on one net. The layout tool times such
+inputs as switching together by default, and on the falling arc from A3 it
+added 12.2 ps to the 76.1 ps of the cell's table (92.9 ps with the 5% late
+derate, against 80.2 ps in OpenSTA at the same 77.6 ps slew and 0.62 fF
+load). The tables are characterized with one input switching and the other
+inputs held, which is how OpenSTA and sign-off read them. From 1e9cfbd the
+model's session times each input on its own (the setting is in ``tools/``),
+and the same arc takes 80.15 ps in the layout tool.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, ps
+     - model at 0e0b7c9
+     - model at 1e9cfbd
+     - routed block
+   * - ``pcs0_ready`` hold
+     - 127.14
+     - 117.29
+     - 118.11
+   * - ``pcs1_ready`` setup
+     - 247.01
+     - 233.89
+     - 234.01
+   * - ``pcs2_ready`` setup
+     - 187.62
+     - 183.44
+     - 183.58
+   * - ``pcs2_ready`` hold
+     - 134.81
+     - 129.33
+     - 130.19
+   * - ``pcs3_ready`` setup
+     - 188.97
+     - 182.08
+     - 182.20
+
+Note that the tables, and so sign-off and the model, leave out two inputs
+on one net switching at once. The view netlist of run r11 has 5,525 gates
+with one net on two of their inputs, most of them AO32, OA332, OA331 and AO33
+cells. With joint switching the layout tool put the falling arc above 12.2 ps
+later, and the model's hold at ``pcs0_ready`` 9.9 ps higher, so sign-off may
+read such gates optimistically by some picoseconds on both setup and hold.
+This is not checked.
+
+The views at 1e9cfbd were written by ``make -o build/fctx/final/fctx_top.gds
+views`` on the layout of run r11. A plain ``make views`` redoes synthesis and
+the layout first, because the synthesis stamp covers ``tools/tools.mk``,
+which changed after that layout was built. Each model took 5 to 6 s. Then
+``make views-check`` passed every view in 331 s, and ``make
+views-check-bad`` rejected each copy for every planted fault in 125 s, on
+four threads.
