@@ -3,8 +3,11 @@ Floorplan
 
 The floorplan follows the data flow: fabric words enter on the west edge, are
 written into the twelve SRAMs in the middle, and leave from the line logic on
-the east edge. Each port keeps one horizontal band from its west pins to its
-east pins. The scripts are ``flow/floorplan.tcl`` (outline), ``flow/pins.tcl``,
+the east edge. The pins of each port lie in one horizontal band, a quarter of
+the core's height, on both side edges. The slices are not placed in those
+bands: each row of macros holds two ports, one in its west half and one in
+its east half, and the placer gathers each slice round its own macros
+(section Macros). The scripts are ``flow/floorplan.tcl`` (outline), ``flow/pins.tcl``,
 ``flow/macros.tcl``, ``flow/taps.tcl`` and ``flow/pdn.tcl``, and each finds its
 objects by query and prints what it derived.
 
@@ -75,7 +78,7 @@ Macros
 
 The 12 macros stand upright in two rows of six, row A (ports 0 and 1) centred
 in the north half and row B (ports 2 and 3) in the south half, so that each
-port's macros lie in or next to its band. In each row the macros form three
+row lies across the bands of its two ports. In each row the macros form three
 back-to-back pairs: the west macro of a pair is placed R0 with its pins on the
 west edge and the east one MY with its pins on the east edge. The outer pin
 edges face the fabric logic and the line logic, and the inner pin edges of
@@ -92,6 +95,34 @@ row shift west of centre   10 um
 row A, row B lower edge    71.28 um, 15.12 um
 halo                       1.0 x 1.08 um
 =========================  =========
+
+The macros are taken in name order, so that row A holds the three macros of
+``u_port0`` (c2, c3, f) in its west half and those of ``u_port1`` in its
+east half, and row B those of ``u_port2`` and ``u_port3`` likewise. The
+placer gathers each slice round its own macros, so the slices lie in
+quadrants: port 0 north-west, port 1 north-east, port 2 south-west and
+port 3 south-east. Each slice keeps its fabric logic west of its own macros
+and its line logic east of them, but the fabric data of ports 1 and 3 cross
+the block from their west pins to the middle, and the PCS data of ports 0
+and 2 cross it from the middle to their east pins. On the layout of run r10,
+measured in run r12, 63.6% of the slice cells lay in their own port's band:
+
+====  ============  ===================  =================
+port  in own band   fabric logic, x      line logic, x
+====  ============  ===================  =================
+0     74.9%         12 um                100 um
+1     58.3%         77 um                162 um
+2     58.3%         12 um                93 um
+3     62.8%         59 um                156 um
+====  ============  ===================  =================
+
+The fabric logic is ``u_ingress`` and ``u_fabric_regs``, the line logic
+``u_encoder``, ``u_prim``, ``u_sched``, ``u_recovery``, ``u_counters`` and
+``u_line_regs``, and x is their mean place from the die's west edge, which is
+189.7 um wide. Run r12 tried giving every pair one macro of each port. That
+kept 74.9% of the slice cells in their bands and gained 45 ps of setup, but
+it lengthened the wires by 6.9% and thinned the worst hold, so it was not
+taken up (run record r12, Decision).
 
 A row is about 3 x 2 x 8.36 + 2 x 20.52 = 91.2 um wide and leaves 56.7 um of
 core to the east for the denser lclk logic and 36.6 um to the west for the
