@@ -128,3 +128,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 53,050
      - ``r10-port-registers.rst``
+   * - r12
+     - b35884c, macro slots changed (not committed)
+     - GDS; sign-off parasitics, slack, clocks, electrical and routing
+     - +182.8 / +94.2 ps
+     - 0
+     - +1.7 ps (FF, tclk in capture)
+     - none over the real capacity
+     - 0 router markers
+     - 21,473 um2
+     - 52,670
+     - ``r12-port-bands.rst``, not taken up
