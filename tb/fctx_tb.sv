@@ -1730,6 +1730,14 @@ module fctx_tb;
       underrun_case(3);
     join
 
+    // class priority as the discard of an underrun's tail ends
+    fork
+      discard_priority_case(0);
+      discard_priority_case(1);
+      discard_priority_case(2);
+      discard_priority_case(3);
+    join
+
     // cut-through threshold at its edge
     fork
       cut_probe(0, 0, 8);
@@ -1754,6 +1762,39 @@ module fctx_tb;
     if (model[port].aborted_count != aborted + 1)
       fail($sformatf("port %0d: underrun not counted", port));
     check_register(port, REG_FRAMES_ABORTED);
+  endtask
+
+  // A class F frame is cut by an underrun, and a class 2 frame and the next
+  // class F frame follow its tail on the fabric at once. Both are queued
+  // long before the last discarded word is popped, because the line pops
+  // the tail more slowly than the fabric sends it, so class F must start
+  // first. An encoder that granted in the two cycles after that pop, while
+  // class F's eligible flag still describes the cut frame, sends class 2
+  // first.
+  task automatic discard_priority_case(int port);
+    Frame cut_frame;
+    Frame lower_frame;
+    Frame next_frame;
+    int idle_limit;
+    drain_port(port, 8000);
+    idle_limit = idle_high[port];
+    idle_high[port] = 0;
+    cut_frame = make_frame(port, 0, 200);
+    cut_frame.may_abort = 1;
+    cut_frame.pause_after = 40;
+    cut_frame.pause_cycles = 400;
+    lower_frame = make_frame(port, 1, 3);
+    next_frame = make_frame(port, 0, 3);
+    send(cut_frame);
+    send(lower_frame);
+    send(next_frame);
+    drain_port(port, 8000);
+    if (cut_frame.outcome != 2)
+      fail($sformatf("port %0d: underrun frame not ended EOFa by the block (outcome %0d)", port, cut_frame.outcome));
+    if (next_frame.sof_cycle < 0 || lower_frame.sof_cycle < 0 || next_frame.sof_cycle > lower_frame.sof_cycle)
+      fail($sformatf("port %0d: after the discarded tail class F started at %0d and class 2 at %0d, expected class F first",
+                     port, next_frame.sof_cycle, lower_frame.sof_cycle));
+    idle_high[port] = idle_limit;
   endtask
 
   // A frame paused one word short of the threshold must wait, and one
