@@ -178,3 +178,35 @@ bench-counters-bad: $(OCC_CELLS)
 	fi
 
 .PHONY: bench-counters bench-counters-bad
+
+# CLASS PRIORITY AFTER A DISCARD
+# The encoder grants again without waiting two cycles after the last pop, in
+# a copy of the RTL, so the delimiters run must find class 2 sent ahead of
+# the class F frame queued behind a discarded tail.
+BENCH_PRIORITY_BAD_DIR := build/bench-priority-bad
+BENCH_PRIORITY_BAD_FILE := rtl/fctx_encoder.sv
+BENCH_PRIORITY_BAD_PATCH := tests/cases/bench-priority/encoder_no_pop_wait.patch
+BENCH_PRIORITY_BAD_COPY := $(BENCH_PRIORITY_BAD_DIR)/$(notdir $(BENCH_PRIORITY_BAD_FILE))
+BENCH_PRIORITY_ARGS = +test=delimiters +period_ns=$(BENCH_PERIOD)
+
+bench-priority-bad: $(OCC_CELLS)
+	@rm -rf $(BENCH_PRIORITY_BAD_DIR)
+	@mkdir -p $(BENCH_PRIORITY_BAD_DIR)
+	@patch -s -o - $(BENCH_PRIORITY_BAD_FILE) $(BENCH_PRIORITY_BAD_PATCH) > $(BENCH_PRIORITY_BAD_COPY) || \
+	  { echo "$@: $(BENCH_PRIORITY_BAD_PATCH) no longer applies"; exit 1; }
+	@test -n "$(BENCH_RTL)" || { echo "$@: no RTL files: $(BENCH_JSON) is missing or lists none"; exit 1; }
+	@$(call sim_command,fctx_tb,$(OCC_CELLS) $(BENCH_MODELS) \
+	  $(patsubst $(BENCH_PRIORITY_BAD_FILE),$(BENCH_PRIORITY_BAD_COPY),$(BENCH_RTL)) $(BENCH_SOURCES) \
+	  $(BENCH_PRIORITY_ARGS),$(BENCH_PRIORITY_BAD_DIR)/sim.log); \
+	  status=$$?; \
+	  echo "$@: simulation exit $$status"; \
+	  grep -m 4 'BENCH FAIL' $(BENCH_PRIORITY_BAD_DIR)/sim.log; \
+	  if [ $$status -ne 0 ] && \
+	      grep -q 'BENCH FAIL port [0-3]: after the discarded tail class F started at [0-9]* and class 2 at' \
+	      $(BENCH_PRIORITY_BAD_DIR)/sim.log; then \
+	    echo "$@: class 2 was found ahead of class F after the discard, as it must be"; \
+	  else \
+	    echo "$@: class 2 ahead of class F after the discard was not found"; exit 1; \
+	  fi
+
+.PHONY: bench-priority-bad
