@@ -382,3 +382,76 @@ Each target has a ``-bad`` case that must fail:
        update
      - patch to a copy of ``fctx_counters``
      - port 0 ``FRAMES`` of class F reads 0x00000002, expected 0x00100002
+
+Mutants
+-------
+
+Sign-off's mutants check draws 30 mutants over the RTL and 20 more in
+control logic, and runs every bench run on each. A mutant that no run fails
+is answered with a sharper check, or with the reason why nothing at the
+ports can tell it from the RTL.
+
+The ``delimiters`` run checks class priority at the end of a discard. A
+class F frame of 200 words is paused by the fabric after 40 words, so it
+starts by cut-through and is cut short with EOFa. A class 2 frame and the
+next class F frame, 3 words each, follow its tail on the fabric with no gap.
+The line pops the tail more slowly than the fabric sends it, so both are
+queued and eligible well before the last discarded word is popped, and
+class F must start first (:doc:`interface`, section Class scheduling). ``make
+bench-priority-bad`` runs the same check on a copy of the RTL whose encoder
+grants in the two cycles after the last pop, while the popped queue's
+eligible flag still describes the cut frame. It must fail, and at commit
+868bcd9 it did on all four ports (class 2 started at line cycle 6588, class
+F at 6595 or 6596).
+
+Sign-off's run at commit 7b486f3 left four survivors in control logic. The
+run of ``--only design,bench,mutants,coverage`` at commit 5b2e567, with the
+new check, caught 29 of 30 mutants and 17 of 20 in control, and reached
+100% of lines and 99.7% of branches. What became of each survivor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - outcome
+   * - 108
+     - ``fctx_encoder``, port 1: the grant no longer waits two cycles after
+       the last pop
+     - caught by the ``delimiters`` run: on port 1 class 2 started at line
+       cycle 6588, 8 cycles ahead of the class F frame queued behind the
+       discarded tail
+   * - 92
+     - ``fctx_queue``, port 1 class 2: ``lrst_n`` no longer clears the
+       count of frames sent and its Gray copy to the fabric side
+     - can't be caught. ``lrst_n`` also resets the line side's copy of the
+       fabric reset, so the queue flushes from the second lclk cycle of the
+       reset, and the flush clears both registers. The old count that they
+       hold for the one cycle between reaches only the fabric side's
+       synchronizer, whose output register the fabric side's own flush
+       holds at zero from before it arrives until after the reset. A reset
+       of a single clock cycle would show it, and the minimum is 64 ns.
+   * - 96
+     - ``fctx_queue``, port 0 class 3: ``frst_n`` no longer clears the
+       boundary queue's start and end pointers
+     - can't be caught, for the same reason on the fabric side: the flush
+       clears the pointers from the second fclk cycle of the reset, and
+       every register that reads them in the cycle before is in reset
+       itself, while no word is written.
+   * - 106
+     - ``fctx_reg_slave``, port 1 fabric domain: write data taken in every
+       cycle except the start of an access
+     - can't be caught. The register block holds the data while the
+       request is high (:doc:`specification`, section Interfaces inside a
+       port). The request reaches the start through two flops, so it was
+       already high a cycle before the start, and the data taken then is
+       the same. The data is read only in the access cycle.
+
+The reasons for 92, 96 and 106 are argued from the RTL. Sign-off's proof
+did not settle them in its time, and no other proof was run.
+
+Mutant 10, bit 20 of a frame counter, is left to ``make bench-counters``.
+
+With the new check ``make bench`` passed all 13 runs at commit 868bcd9 in
+5.8 s (7.8 s in a first pass while the machine was busy). The
+``delimiters`` run takes about 0.2 s, as before.
