@@ -150,3 +150,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 52,670
      - ``r12-port-bands.rst``, not taken up
+   * - r13
+     - 314215e
+     - make signoff with views and the new bench runs: SIGNOFF PASS
+     - +173.7 / +48.9 ps
+     - 0
+     - +5.9 ps (FF, tclk in capture)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 53,050
+     - ``r13-signoff-with-views.rst``
