@@ -199,7 +199,7 @@ own libraries. Their divider is ``|``, because the flat names keep ``/`` from
 the synthesis hierarchy.
 
 The SDC files are plain commands that need neither ``SIGNOFF_MODE`` nor the
-sign-off helper. Each is ``constraints/fctx.sdc`` run in its mode on the
+sign-off command's SDC procedures. Each is ``constraints/fctx.sdc`` run in its mode on the
 routed layout, with every object written out by name and each port budget
 counted from a named register clock pin, the one nearest the mean arrival at
 every corner. The reasons of the source file stand above each command. Names

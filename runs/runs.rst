@@ -161,3 +161,14 @@ clock tree the clocks are ideal.
      - 21,473 um2
      - 53,050
      - ``r13-signoff-with-views.rst``
+   * - r14
+     - 45e56fe
+     - release 1.0: make signoff with the release bars: SIGNOFF PASS
+     - +173.7 / +48.9 ps
+     - 0
+     - +5.9 ps (FF, tclk in capture)
+     - none
+     - 0 judged
+     - 21,473 um2
+     - 53,050
+     - ``r14-release-1.0.rst``

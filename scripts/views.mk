@@ -158,7 +158,7 @@ views-check-spef: $(VIEW_SEQ_LIBS)
 	@$(call spef_check,$(VIEW_NETLIST),$(foreach corner,$(VIEWS_CORNERS),$(corner) $(call view_spef,$(corner))),$(VIEWS_CHECK_DIR)/spef.log)
 
 # Each mode's file is read alone on the netlist. A warning, an error, or a
-# trace of the project's environment or helper fails.
+# trace of the project's environment or of the sign-off SDC procedures fails.
 SDC_FORBIDDEN := source SIGNOFF_ ::env at_mean_arrival mean_clock_arrival
 
 # $(1) SDC, $(2) log

@@ -86,7 +86,7 @@ def spef(text):
 
 
 def sdc(text):
-    # a crossing's receiving pin that the netlist lacks, and the project's helper read again
+    # a crossing's receiving pin that the netlist lacks, and the sign-off SDC procedures read again
     text = replace_once(text, r"(-to \[get_pins \{\n\s*)(\S+)(/D\n)",
                         lambda match: match.group(1) + match.group(2) + "_gone" + match.group(3), "a crossing's D pin")
     return replace_once(text, r"\n\n", lambda match: "\nsource /opt/signoff/sdc.tcl\n\n", "a blank line")
