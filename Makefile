@@ -78,7 +78,7 @@ $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.sha
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 PLACE_DIR := $(BUILD)/place
-PLACE_INPUTS := flow/port_registers.tcl flow/scan_stitch.tcl flow/export.tcl flow/picture.tcl
+PLACE_INPUTS := flow/port_search.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/export.tcl flow/picture.tcl
 
 place: $(PLACE_DIR)/$(TOP).def
 

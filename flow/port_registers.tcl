@@ -9,71 +9,7 @@ set core [$block getCoreArea]
 # stitching after it and every later stage take them as given. Placement left
 # them 29 to 111 um from the pins, where the flow's wire estimate and
 # sign-off's extraction of that wire differed by 10 to 30 ps of hold.
-proc is_buffer {master} {
-  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
-}
-
-proc single_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Registers that an input reaches by their data pins, through buffers and
-# inverters and at most the given number of logic gates.
-proc registers_behind {net gates} {
-  set found {}
-  set queue [list [list $net 0]]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net depth
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-          lappend found $inst
-        }
-      } elseif {[is_buffer $master]} {
-        lappend queue [list [[single_output $inst] getNet] $depth]
-      } elseif {$depth < $gates && ![$master isBlock]} {
-        lappend queue [list [[single_output $inst] getNet] [expr {$depth + 1}]]
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-# The register that drives an output through buffers and inverters only.
-proc register_before {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential]} {
-      return $inst
-    }
-    if {![is_buffer $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] port_search.tcl]
 
 set port_patterns {fab*_* pcs*_* rx*_*}
 set registers {}
@@ -95,14 +31,16 @@ foreach bterm [$block getBTerms] {
   # then those reached without a gate.
   if {[$bterm getIoType] eq "INPUT"} {
     set rank 1
-    set found [registers_behind [$bterm getNet] 0]
+    set found [port_input_registers [$bterm getNet] 0]
     if {[llength $found] == 0} {
       set rank 2
-      set found [registers_behind [$bterm getNet] 1]
+      set found [port_input_registers [$bterm getNet] 1]
     }
+    set found [lsort -unique [lmap iterm $found {$iterm getInst}]]
   } else {
     set rank 0
-    set found [register_before [$bterm getNet]]
+    set driver [port_output_register [$bterm getNet]]
+    set found [expr {$driver eq "" ? "" : [$driver getInst]}]
   }
   if {[llength $found] == 0} {
     lappend unregistered $name

@@ -374,70 +374,7 @@ foreach bterm [$block getBTerms] {
 # one, since synthesis puts a synchronous reset or a load enable in front of
 # some pin registers. A register that serves an output is measured at that
 # output only.
-proc port_buffer {inst} {
-  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
-}
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc port_input_registers {net gates} {
-  set found {}
-  set queue [list [list $net 0]]
-  set seen [dict create]
-  while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] net depth
-    set queue [lrange $queue 1 end]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential]} {
-        if {[[$iterm getMTerm] getName] eq "D"} {
-          lappend found $iterm
-        }
-      } elseif {[$master isBlock]} {
-        continue
-      } elseif {[port_buffer $inst] || $depth < $gates} {
-        set next [output_of $inst]
-        if {$next ne "NULL"} {
-          lappend queue [list [$next getNet] [expr {[port_buffer $inst] ? $depth : $depth + 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc port_output_register {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      return $driver
-    }
-    if {![port_buffer $inst] || [$inst findITerm A] eq "NULL"} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] .. flow port_search.tcl]
 
 proc interface_of {bterm} {
   set name [$bterm getName]
